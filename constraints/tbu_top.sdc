@@ -2,8 +2,9 @@
 # tbu_top.sdc    Top-level constraints, modes func and shift
 # ============================================================================
 
-# Sign-off names the mode. The flow reads this file with no mode, so scan_en
-# and test_mode stay free and the shift paths get hold repair as well.
+# Times in ps and loads in fF, the units of the ASAP7 libraries. Sign-off
+# names the mode. The flow reads this file with no mode, so scan_en and
+# test_mode stay free and the shift paths get hold repair as well.
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -12,10 +13,22 @@ if {[info exists ::SIGNOFF_MODE]} {
   set mode flow
 }
 
+proc ports_by_direction {direction patterns} {
+  set found {}
+  foreach port [get_ports $patterns] {
+    if {[get_property $port direction] eq $direction} {
+      lappend found $port
+    }
+  }
+  return $found
+}
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
+# aclk is clk divided by two outside the block, edge aligned, so the two are
+# related and every path between them is timed.
 set core_period [expr {$mode eq "shift" ? 10000.0 : 909.0}]
 set axi_period  [expr {$mode eq "shift" ? 10000.0 : 1818.0}]
 
@@ -50,16 +63,6 @@ if {$mode eq "func"} {
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-
-proc ports_by_direction {direction patterns} {
-  set found {}
-  foreach port [get_ports $patterns] {
-    if {[get_property $port direction] eq $direction} {
-      lappend found $port
-    }
-  }
-  return $found
-}
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
@@ -96,25 +99,27 @@ port_budget $core_clock 500 {resolve_*}
 port_budget $core_clock 410 {tile_*}
 
 # AXI4-Lite, west edge
-port_budget $axi_clock 900 {s_axi_*}
+port_budget $axi_clock  900 {s_axi_*}
 
-# Test ports have no budget from outside. A quarter of the period is left to
-# the tester on the scan data, which is ample at the 10 ns shift clock.
-# scan_en and test_mode settle before any clock runs, so they take none.
-set core_test_budget [expr {0.25 * $core_period}]
-set axi_test_budget  [expr {0.25 * $axi_period}]
+# ----------------------------------------------------------------------------
+# Test ports
+# ----------------------------------------------------------------------------
+
+# No budget comes from outside. The scan data leaves a quarter of the period
+# to the tester, which is ample at the 10 ns shift clock, and scan_en
+# settles before any clock runs.
 set core_scan_ports {}
 for {set bit 0} {$bit < 19} {incr bit} {
   lappend core_scan_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
-port_budget $core_clock $core_test_budget $core_scan_ports
-port_budget $axi_clock  $axi_test_budget  {scan_in[19] scan_out[19]}
+port_budget $core_clock [expr {0.25 * $core_period}] $core_scan_ports
+port_budget $axi_clock  [expr {0.25 * $axi_period}]  {scan_in[19] scan_out[19]}
 port_budget $core_clock 0 {scan_en}
 
-# test_mode selects the reset of both synchronizers. It is timed from aclk,
+# test_mode selects the reset of every synchronizer. It is timed from aclk,
 # whose edges are clk edges as well, so that no path from it starts at a clk
 # edge half an aclk period before an AXI4-Lite capture.
-port_budget $axi_clock 0 {test_mode}
+port_budget $axi_clock  0 {test_mode}
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets
@@ -124,11 +129,12 @@ port_budget $axi_clock 0 {test_mode}
 port_budget $core_clock 0 {rst_n}
 port_budget $axi_clock  0 {aresetn}
 
-# rst_n asserts asynchronously into u_core_reset_sync and gates every core
-# ready and valid at once. Its assertion must reach them within one core
-# period, wherever the clock tree puts their registers.
+# rst_n asserts asynchronously into the core and port synchronizers, whose
+# outputs gate the core readies and valids at once. The assertion must reach
+# those gates within one core period, wherever the clock tree puts their
+# registers.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-# Release is retimed by the synchronizer, so rst_n has no hold relation to clk.
+# Release is retimed by the synchronizers, so rst_n has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
 
 # aresetn does the same for the AXI4-Lite side within one aclk period.

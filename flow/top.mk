@@ -50,6 +50,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) \
                        flow/scripts/scan_swap.tcl \
                        flow/tbu_top/outline.tcl \
                        flow/tbu_top/slices.tcl \
+                       flow/tbu_top/synchronizers.tcl \
                        flow/tbu_top/pdn.tcl \
                        flow/tbu_top/stacks.tcl \
                        flow/tbu_top/layer_rc.tcl
@@ -99,10 +100,8 @@ slice-abstract: $(TOP_ABSTRACT_VIEWS)
 $(TOP_STAMPS)/synth.sha256: $(TOP_ABSTRACT_VIEWS) FORCE
 	$(call top_stamp,$(TOP_SYNTH_INPUTS))
 
-# signoff's early run reads the netlist as 1_synth.v.
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha256
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_SYNTH)' do-yosys-canonicalize do-yosys do-1_synth
-	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 

@@ -12,9 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Grid
 # ----------------------------------------------------------------------------
 
-# M5 straps serve the band cells only: the slices block M1 to M5, so pdngen
+# The M5 straps serve the band cells. The slices block M1 to M5, so pdngen
 # leaves them out over the slice row. M6 and M7 carry no straps, because the
-# top routes its signals there.
+# top routes its signals there, and stacks.tcl joins M8 to M5.
 define_pdn_grid -name top -voltage_domains CORE
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -28,5 +28,6 @@ add_pdn_stripe -grid top -layer M9 -width $::env(TOP_M9_WIDTH_UM) -spacing 0.4 \
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
-# Wider cut pitch than pdngen's own, which breaks the V8 spacing rule.
+# pdngen's own V8 array between the wide straps fails the GDS wire check, so
+# the cuts are spread to 0.114 um.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -1,5 +1,5 @@
 # ============================================================================
-# slices.tcl    Slice row, band rows and port synchronizer fences
+# slices.tcl    Row of eight slices and rows in the bands
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -44,38 +44,3 @@ foreach row [$block getRows] {
   }
 }
 utl::info FLW 912 "Removed $removed rows beside the slice row, [llength [$block getRows]] left in the bands"
-
-# ----------------------------------------------------------------------------
-# Port reset synchronizers
-# ----------------------------------------------------------------------------
-
-# Each core port gates its readies and valids at the north edge from its
-# own synchronizer within the cycle. The synchronizer is fenced at the north
-# edge over the channel between the port's two slices, so that no gate is
-# more than half a slice pair away. Its input, rst_n, has most of a period
-# to spare.
-set core   [$block getCoreArea]
-set width  [expr {round(10.8 * $dbu)}]
-set height [expr {round(2.7 * $dbu)}]
-for {set port 0} {$port < 4} {incr port} {
-  set west   [[$block findInst u_slice[expr {2 * $port}]] getBBox]
-  set east   [[$block findInst u_slice[expr {2 * $port + 1}]] getBBox]
-  set centre [expr {([$west xMax] + [$east xMin]) / 2}]
-  set name   u_port${port}_reset_sync
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {$centre - $width / 2}] [expr {[$core yMax] - $height}] \
-    [expr {$centre + $width / 2}] [$core yMax]
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string match $name/* [$inst getName]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {!$members} {
-    utl::error FLW 913 "no instance of $name to fence"
-  }
-  utl::info FLW 914 "$name: $members cells fenced at x [format %.1f [expr {double($centre) / $dbu}]] um"
-}
