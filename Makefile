@@ -18,6 +18,7 @@ all: slice-place top-place
 # ----------------------------------------------------------------------------
 
 include flow/slice.mk
+include flow/views.mk
 include flow/top.mk
 include model/model.mk
 

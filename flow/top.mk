@@ -1,5 +1,5 @@
 # ============================================================================
-# top.mk    Slice abstract and top synthesis, floorplan and placement
+# top.mk    Top synthesis, floorplan and placement
 # ============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -7,8 +7,6 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_WORK     = build/tbu_top
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/tbu_top/base
 TOP_STAMPS   = $(TOP_WORK)/stamps
-TOP_ABSTRACT = build/tbu_slice/abstract
-TOP_SLICE_DB = build/tbu_slice/results/asap7/tbu_slice/base/3_place.odb
 
 # Only make's command line can add DFFHQx4 to the platform's list, and it
 # has no scan twin. Synthesis maps to RVT and LVT alone, so that SLVT, held
@@ -27,16 +25,6 @@ TOP_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # ----------------------------------------------------------------------------
 
 TOP_SETTINGS = flow/top.mk flow/tbu_top/config.mk
-
-TOP_ABSTRACT_VIEWS = $(TOP_ABSTRACT)/tbu_slice.lef \
-                     $(TOP_ABSTRACT)/tbu_slice_slow.lib \
-                     $(TOP_ABSTRACT)/tbu_slice_typical.lib \
-                     $(TOP_ABSTRACT)/tbu_slice_fast.lib
-
-TOP_ABSTRACT_INPUTS = flow/top.mk \
-                      flow/tbu_top/slice_abstract.tcl \
-                      $(TOP_SLICE_DB) \
-                      $(TOP_SLICE_DB:.odb=.sdc)
 
 TOP_SYNTH_INPUTS = $(TOP_SETTINGS) \
                    $(TOP_ABSTRACT_VIEWS) \
@@ -71,27 +59,8 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: slice-abstract top-synth top-floorplan top-place FORCE
+.PHONY: top-synth top-floorplan top-place FORCE
 FORCE:
-
-# ----------------------------------------------------------------------------
-# Slice abstract
-# ----------------------------------------------------------------------------
-
-$(TOP_STAMPS)/abstract.sha256: $(TOP_SLICE_DB) FORCE
-	$(call top_stamp,$(TOP_ABSTRACT_INPUTS))
-
-# One openroad session for each corner
-$(TOP_ABSTRACT_VIEWS) &: $(TOP_STAMPS)/abstract.sha256
-	@mkdir -p $(TOP_ABSTRACT)
-	for corner in slow typical fast; do \
-	  FLOW_HOME=$(FLOW_HOME) ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(TOP_ABSTRACT) \
-	  ABSTRACT_DB=$(TOP_SLICE_DB) ABSTRACT_SDC=$(TOP_SLICE_DB:.odb=.sdc) \
-	  openroad -no_init -threads $(TOP_THREADS) -exit flow/tbu_top/slice_abstract.tcl \
-	    > $(TOP_ABSTRACT)/$$corner.log 2>&1 || { tail -20 $(TOP_ABSTRACT)/$$corner.log; exit 1; }; \
-	done
-
-slice-abstract: $(TOP_ABSTRACT_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
