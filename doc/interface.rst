@@ -203,6 +203,14 @@ of a ``tile_done`` transfer or after it until the next ``tile_start``
 transfer. A drained buffer enters resolve only when no older tile is in drain
 or resolve, so tiles leave on the resolve stream in ``tile_start`` order.
 
+A buffer leaves drain once every write of its tile has retired and every
+subpass read of the tile has returned its response. When no beat of a tile
+was accepted in the 64 cycles before the later of its ``tile_done`` transfer
+and the last-beat transfer of the tile before it, the tile's first
+``resolve_valid`` rises at most 12 cycles after the latest of three events:
+that ``tile_done`` transfer, that last-beat transfer, and the tile's last
+subpass response at the pins. The RTL takes 9 cycles in every bench run.
+
 6  Resolve stream
 =================
 
@@ -222,6 +230,8 @@ With ``resolve_ready`` held high, a tile's 256 beats take 256 consecutive
 cycles, counted from the cycle of the first beat's transfer to that of the
 last, both included. The first beat of the next tile may follow the last beat
 directly. ``resolve_ready`` may be low in any cycle and no beat is lost.
+Every beat holds the stored word after every write of its tile accepted
+before the tile's ``tile_done`` transfer.
 
 7  Registers
 ============

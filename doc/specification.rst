@@ -776,7 +776,8 @@ run                    contents
                        in every slice and both buffers, zero-mask words, tile change behind a read,
                        forwarding rate, partial then full writes
 ``tiles``              beats held before a tile, ignored ``tile_done``, drain in mid-stream and with
-                       both slices of a port retiring together, resolve order
+                       both slices of a port retiring together, every slice drained in both
+                       buffers with reads waiting at ``tile_done``, drain time, resolve order
 ``random``             constrained random traffic, run with ``+seed=1`` and with ``+seed=2``
 =====================  ==========================================================================
 

@@ -13,6 +13,8 @@ module tbu_tb;
   localparam longint WATCHDOG_CYCLES = 16000;
   localparam int     WAIT_LIMIT      = 4000;
   localparam int     WINDOW_CYCLES   = 768;
+  localparam int     QUIET_CYCLES    = 64;
+  localparam int     DRAIN_CYCLES    = 12;
 
   // ==========================================================================
   // Pins
@@ -225,6 +227,9 @@ module tbu_tb;
   longint        tile_done_at   [int];
   longint        resolve_first  [int];
   longint        resolve_final  [int];
+  longint        last_write_of  [BUFFERS];
+  longint        last_answer_of [BUFFERS];
+  longint        last_final;
   longint        last_ignored_done;
   longint        window_start;
   longint        window_end;
@@ -321,6 +326,9 @@ module tbu_tb;
     core_in_reset    = 1'b0;
     axi_in_reset     = 1'b0;
     last_ignored_done = -1;
+    last_write_of    = '{default: -1};
+    last_answer_of   = '{default: -1};
+    last_final       = -1;
     window_start     = 0;
     window_end       = 0;
     window_beats     = 0;
@@ -422,6 +430,7 @@ module tbu_tb;
         fail(message);
       read_returned[answer.beat.tag] = cycle;
       read_latency[answer.beat.tag]  = int'(cycle - answer.cycle);
+      last_answer_of[answer.buffer]  = cycle;
     end
   endfunction
 
@@ -432,6 +441,8 @@ module tbu_tb;
       if (message != "")
         fail(message);
     end
+    if (write_take != '0 && model.render_buffer() >= 0)
+      last_write_of[model.render_buffer()] = cycle;
     for (int p = 0; p < PORTS; p++) begin
       if (write_take[p]) begin
         write_accepted[write_shown[p].tag] = cycle;
@@ -488,6 +499,27 @@ module tbu_tb;
     end
   endfunction
 
+  // A drain that ends late changes no data, so a quiet tile is held to a
+  // bound. Its first beat must be valid within DRAIN_CYCLES of the last of
+  // its tile_done, the older tile's last beat and its last response. A tile
+  // with a write in the QUIET_CYCLES before is not judged, because retires
+  // are not seen at the pins.
+  function automatic void drain_timing(int tile, int buffer);
+    longint ready_at;
+    if (!tile_done_at.exists(tile))
+      return;
+    ready_at = tile_done_at[tile];
+    if (last_final > ready_at)
+      ready_at = last_final;
+    if (ready_at - last_write_of[buffer] < QUIET_CYCLES)
+      return;
+    if (last_answer_of[buffer] > ready_at)
+      ready_at = last_answer_of[buffer];
+    if (cycle - ready_at > DRAIN_CYCLES)
+      fail($sformatf("first resolve beat of tile %0d (buffer %0d) valid %0d cycles after its drain could end, limit %0d",
+                     tile, buffer, cycle - ready_at, DRAIN_CYCLES));
+  endfunction
+
   function automatic void core_resolve();
     string message;
     int    tile;
@@ -500,13 +532,17 @@ module tbu_tb;
     if (!resolve_valid)
       return;
     tile = (model.order.size() > 0) ? model.tile_of_buffer[model.order[0]] : -1;
+    if (tile >= 0 && !model.resolve_seen)
+      drain_timing(tile, model.order[0]);
     message = model.resolve(resolve_ready, resolve_data, resolve_last, handshake, first_beat, final_beat);
     if (message != "")
       fail(message);
     if (first_beat)
       resolve_first[tile] = cycle;
-    if (final_beat)
+    if (final_beat) begin
       resolve_final[tile] = cycle;
+      last_final          = cycle;
+    end
     if (!resolve_ready) begin
       resolve_stalled = 1'b1;
       stalled_data    = resolve_data;
@@ -1851,12 +1887,6 @@ module tbu_tb;
     int          budget;
     int          before_done;
     int          after_start;
-    longint      last_write;
-    int unsigned stream_first [2 * PORTS];
-    int unsigned stream_end [2 * PORTS];
-    int          withdrawn [2 * PORTS];
-    int          port;
-    bit          slice;
     bit [6:0]    quad;
 
     // beats wait while no buffer is in render
@@ -1941,19 +1971,40 @@ module tbu_tb;
     check_register(ADDRESS_DONE_IGNORED, 32'd1);
     check_register(ADDRESS_TILES, 32'd4);
 
-    // Slices that alternate beat by beat never retire in the same cycle,
-    // because the write latency is fixed. Pairs of partial writes to one slice
-    // stall a cycle and line the retires up. Each stream then slows to one
-    // slice on pixels 0 and 1 of the first resolve beat, and tile_done falls
-    // in that tail. One port streams at a time, after the tile before has
-    // resolved, and withdraws the rest of its stream at tile_done, so that no
-    // later retire of the port can make up a miscount and the drain rests on
-    // the tile's own writes.
+    drain_rounds(4);
+  endtask
+
+  // Slices that alternate beat by beat never retire in the same cycle,
+  // because the write latency is fixed. Pairs of partial writes to one slice
+  // stall a cycle and line the retires up. Each stream then slows to partial
+  // writes on pixels 0 and 1 of the first resolve beat in one slice, and two
+  // reads of that quad are offered just before tile_done. The reads wait for
+  // the writes, so the port still holds both when its tile enters drain, and
+  // a drain that ends early shows as a resolve ahead of a response or in the
+  // first beat.
+  //
+  // One port streams at a time, after the tile before has resolved, and
+  // withdraws the rest of its stream at tile_done, so that no later retire
+  // of the port can make up a miscount. Tiles alternate between the buffers,
+  // so every slice is drained once in each.
+  task automatic drain_rounds(int first_tile);
+    localparam int ROUNDS = 4 * PORTS;
+    int unsigned stream_first [ROUNDS];
+    int unsigned stream_end [ROUNDS];
+    int unsigned last_read [ROUNDS];
+    int          withdrawn [ROUNDS];
+    int          before_done;
+    int          budget;
+    int          port;
+    int          tile;
+    bit          slice;
+    longint      last_write;
+
     start_tile();
-    for (int round = 0; round < 2 * PORTS; round++) begin
-      port  = round / 2;
-      slice = 1'(round % 2);
-      wait_resolved(4 + round);
+    for (int round = 0; round < ROUNDS; round++) begin
+      port  = round / 4;
+      slice = 1'((round / 2) % 2);
+      wait_resolved(first_tile + round);
       for (int n = 0; n < 8; n++)
         void'(stimulus.write_random(port, {1'(n / 4), 4'h0, 2'(n % 4)}, 0, 1'b0, 16'hFFFF));
       stream_first[round] = stimulus.next_tag;
@@ -1962,8 +2013,11 @@ module tbu_tb;
                                     1'b1, 16'h7777));
       for (int n = 0; n < 60; n++)
         void'(stimulus.write_random(port, {slice, 6'h00}, n % 2, 1'b1, 16'h7777));
+      repeat (60) @(negedge clk);
+      void'(stimulus.read(port, {slice, 6'h00}, 0, 1'b1));
+      repeat (4) @(negedge clk);
+      last_read[round]  = stimulus.read(port, {slice, 6'h00}, 1, 1'b1);
       stream_end[round] = stimulus.next_tag;
-      repeat (64) @(negedge clk);
       tile_done_requests++;
       tile_start_requests++;
       budget = WAIT_LIMIT;
@@ -1977,29 +2031,31 @@ module tbu_tb;
       wait_core_quiet(4);
     end
     finish_tile();
-    wait_resolved(13);
+    wait_resolved(first_tile + ROUNDS + 1);
 
-    for (int round = 0; round < 2 * PORTS; round++) begin
+    for (int round = 0; round < ROUNDS; round++) begin
+      tile        = first_tile + round;
       last_write  = 0;
       before_done = 0;
       for (int unsigned tag = stream_first[round]; tag < stream_end[round]; tag++)
         if (write_accepted.exists(tag)) begin
-          if (write_accepted[tag] > tile_done_at[4 + round])
+          if (write_accepted[tag] > tile_done_at[tile])
             fail($sformatf("write tag %0d was accepted after its stream was withdrawn", tag));
           before_done++;
           if (write_accepted[tag] > last_write)
             last_write = write_accepted[tag];
         end
-      if (before_done <= 40 || withdrawn[round] == 0)
+      if (before_done <= 40 || withdrawn[round] == 0 || read_accepted[last_read[round]] > tile_done_at[tile])
         fail($sformatf("tile_done of tile %0d missed the tail of its stream (%0d beats before, %0d withdrawn)",
-                       4 + round, before_done, withdrawn[round]));
-      note($sformatf("tile %0d: last write of slice %0d accepted at %0d, tile_done at %0d, resolve from %0d", 4 + round,
-                     2 * (round / 2) + round % 2, last_write, tile_done_at[4 + round], resolve_first[4 + round]));
-      if (resolve_first[4 + round] < last_write + 7)
+                       tile, before_done, withdrawn[round]));
+      note($sformatf("tile %0d: last write of slice %0d accepted at %0d, tile_done at %0d, last response at %0d, resolve from %0d",
+                     tile, round / 2, last_write, tile_done_at[tile], read_returned[last_read[round]],
+                     resolve_first[tile]));
+      if (resolve_first[tile] < last_write + 7)
         fail($sformatf("resolve of tile %0d started %0d cycles after its last write was accepted, before it can retire",
-                       4 + round, resolve_first[4 + round] - last_write));
+                       tile, resolve_first[tile] - last_write));
     end
-    check_register(ADDRESS_TILES, 32'd13);
+    check_register(ADDRESS_TILES, 32'(first_tile + ROUNDS + 1));
   endtask
 
   // ==========================================================================
