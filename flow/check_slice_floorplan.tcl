@@ -444,7 +444,10 @@ proc on_reserved {box reserved half} {
   return 0
 }
 
-set m6_shapes 0
+set m6_shapes  0
+set walker     [odb::dbWirePathItr]
+set path       [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
@@ -454,12 +457,17 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M6"} {
-        if {[on_reserved [corners $shape] $reserved $half]} {
-          incr m6_shapes
-        }
+  if {$wire eq "NULL"} {
+    continue
+  }
+
+  # dbWire has no shape list in Tcl, so a routed wire is walked path by path.
+  $walker begin $wire
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M6" && [on_reserved [corners $shape] $reserved $half]} {
+        incr m6_shapes
       }
     }
   }
