@@ -9,9 +9,9 @@ export TMPDIR := /tmp
 SIGNOFF_OUT     = build/signoff
 SIGNOFF_THREADS = 8
 
-.PHONY: all ci lock bench early floorplan-check top-floorplan-check pictures model clean
+.PHONY: all ci lock bench early floorplan-check top-floorplan-check pictures model views signoff clean
 
-all: slice-place top-place
+all: views
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -21,6 +21,7 @@ include flow/slice.mk
 include flow/views.mk
 include flow/top.mk
 include model/model.mk
+include checks/checks.mk
 
 # ----------------------------------------------------------------------------
 # Checks of every landing
@@ -31,8 +32,8 @@ lock:
 
 # The slice is tested where it stands, through the top's testbench.
 bench:
-	signoff run signoff/tbu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/tbu_top.bench
-	signoff run signoff/tbu_slice.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/tbu_slice.bench
+	signoff run signoff/tbu_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/tbu_top.bench
+	signoff run signoff/tbu_slice.toml --only lock,design,bench,coverage -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/tbu_slice.bench
 
 # The slice is judged on its placed database, the top on its synthesized
 # netlist, since CI does not place the top.
@@ -53,7 +54,55 @@ pictures: slice-place top-place
 	LAYOUT_DB=$(TOP_RESULTS)/3_place.odb LAYOUT_TSV=build/tbu_top/placed.tsv openroad -no_init -exit flow/layout_dump.tcl
 	LAYOUT_TSV=build/tbu_top/placed.tsv LAYOUT_PNG=runs/tbu_top_placed.png LAYOUT_WIDTH=1400 klayout -zz -r flow/layout_picture.py
 
-ci: lock bench early floorplan-check
+# CI does not route the slice, so the top is built on the views of the
+# placed slice.
+ci:
+	$(MAKE) --no-print-directory SLICE_VIEWS_FROM=placed lock bench early floorplan-check
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the routed top
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR   = build/views/tbu_top
+SLICE_FINAL = $(SLICE_RESULTS)/6_final
+TOP_FINAL   = $(TOP_RESULTS)/6_final
+
+views: $(TOP_FINAL).gds
+	@mkdir -p $(VIEWS_DIR)/logs
+	for corner in slow typical fast; do \
+	  items=lib; if [ $$corner = slow ]; then items="lib lef"; fi; \
+	  FLOW_HOME=$(FLOW_HOME) VIEWS_CORNER=$$corner VIEWS_ITEMS="$$items" VIEWS_DIR=$(VIEWS_DIR) \
+	  VIEWS_DB=$(TOP_FINAL).odb VIEWS_SPEF=$(TOP_FINAL).spef VIEWS_SLICE_LIBS=$(TOP_ABSTRACT) \
+	  openroad -no_init -threads $(TOP_THREADS) -exit flow/top_views.tcl \
+	    > $(VIEWS_DIR)/logs/$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  FLOW_HOME=$(FLOW_HOME) VIEWS_CORNER=slow VIEWS_ITEMS=sdc VIEWS_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) \
+	  VIEWS_DB=$(TOP_FINAL).odb VIEWS_SPEF=$(TOP_FINAL).spef VIEWS_SLICE_LIBS=$(TOP_ABSTRACT) \
+	  openroad -no_init -threads $(TOP_THREADS) -exit flow/top_views.tcl \
+	    > $(VIEWS_DIR)/logs/$$mode.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$$mode.log; exit 1; }; \
+	done
+	cp $(TOP_FINAL).gds $(VIEWS_DIR)/tbu_top.gds
+	cat $(TOP_FINAL).v $(SLICE_FINAL).v > $(VIEWS_DIR)/tbu_top.v
+	cp $(TOP_FINAL).spef $(VIEWS_DIR)/tbu_top.spef
+	cp $(SLICE_FINAL).spef $(VIEWS_DIR)/tbu_slice.spef
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# Every level to GDS, the sign-off command on each, then the project's own
+# checks. A failing step does not stop the later ones, and the target fails
+# at the end if any step failed.
+signoff:
+	failed=""; \
+	$(MAKE) --no-print-directory slice-final || failed="$$failed slice-final"; \
+	signoff run signoff/tbu_slice.toml -j $(SIGNOFF_THREADS) || failed="$$failed tbu_slice"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	signoff run signoff/tbu_top.toml -j $(SIGNOFF_THREADS) || failed="$$failed tbu_top"; \
+	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 clean:
 	rm -rf build/*

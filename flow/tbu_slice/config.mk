@@ -76,3 +76,32 @@ export POST_GLOBAL_PLACE_TCL  = flow/tbu_slice/global_place.tcl
 export SCAN_CHAINS        = clk 0 1
 export SCAN_EXCLUDE       =
 export SCAN_BUFFER        = BUFx2_ASAP7_75t_R A Y
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The flow's repair after the tree is skipped. clock_repair.tcl reads the
+# constraints again with propagated clocks and repairs setup, then hold.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export SLICE_SDC              = constraints/tbu_slice.sdc
+export PRE_CTS_TCL            = flow/tbu_slice/clock_prepare.tcl
+export POST_CTS_TCL           = flow/tbu_slice/clock_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# The merge loop nets are held again through the repair at global route.
+export PRE_GLOBAL_ROUTE_TCL   = flow/tbu_slice/route_hold.tcl
+export POST_GLOBAL_ROUTE_TCL  = flow/tbu_slice/route_release.tcl
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+export PRE_DETAIL_ROUTE_TCL   = flow/tbu_slice/route_prepare.tcl
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+export POST_FINAL_REPORT_TCL  = flow/tbu_slice/final_report.tcl

@@ -1,5 +1,5 @@
 # ============================================================================
-# slice_abstract.tcl    Slice LEF and Liberty from its placed database
+# slice_abstract.tcl    Slice LEF, Liberty, netlist and insertion delay
 # ============================================================================
 
 # One corner a session: with several corners loaded, write_timing_model
@@ -50,15 +50,86 @@ close $source
 close $target
 read_sdc $sdc_file
 
-source $kit/setRC.tcl
-estimate_parasitics -placement
+# The routed slice brings its extracted parasitics. The placed one, which
+# CI uses, has estimates and ideal clocks.
+if {$::env(ABSTRACT_SPEF) ne ""} {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  source $kit/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name tbu_slice_$corner -cell_name tbu_slice $out_dir/tbu_slice_$corner.lib
 
+# ----------------------------------------------------------------------------
+# Insertion delay at the boundary registers
+# ----------------------------------------------------------------------------
+# Boundary registers take a D input from a data port through logic, or
+# drive an output port. Scan ports are left out, because every flop is on
+# a chain. The top delays its band branches by the mean.
+source flow/tbu_slice/slice_timing.tcl
+
+set data_inputs {}
+foreach port [all_inputs] {
+  if {![string match scan_* [get_full_name $port]] && [get_full_name $port] ne "clk"} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+
+set boundary {}
+foreach pin [get_fanout -from $data_inputs -flat -endpoints_only] {
+  if {[get_property $pin lib_pin_name] eq "D"} {
+    dict set boundary [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+foreach cell [get_fanin -to $data_outputs -flat -startpoints_only -only_cells] {
+  if {[get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"] ne "" && \
+      ![string match ICG* [get_property $cell ref_name]]} {
+    dict set boundary [get_full_name $cell] 1
+  }
+}
+
+set arrivals {}
+foreach name [dict keys $boundary] {
+  set arrival [clock_arrival $name/CLK ""]
+  if {$arrival eq ""} {
+    set arrival 0.0
+  }
+  lappend arrivals $arrival
+}
+if {[llength $arrivals] == 0} {
+  utl::error FLW 944 "no boundary registers found"
+}
+lassign [summary $arrivals] mean low high count
+set target [open $out_dir/insertion_$corner.txt w]
+puts $target [format "%s %.1f %.1f %.1f %d" $corner $mean $low $high $count]
+close $target
+utl::info FLW 945 [format "Insertion at %s: mean %.1f ps, %.1f to %.1f, %d boundary registers" \
+  $corner $mean $low $high $count]
+
 if {$corner ne "slow"} {
   exit
 }
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $out_dir/tbu_slice.v
 
 # ----------------------------------------------------------------------------
 # LEF with the reserved M6 tracks open
