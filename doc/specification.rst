@@ -599,11 +599,21 @@ of height east-west and all of M7 north-south.
 
 The core clock enters at the south centre and a balanced trunk across the row
 feeds the eight slice clock pins and the band registers. A slice's boundary
-registers sit behind its own tree, about 150 to 250 ps after its clock pin at
-SS (estimate, measured in the slice clock tree report). The band branches are
-delayed by that measured insertion delay, built from the same cell types and
-stage count as the slice's tree so that the match holds at every corner.
+registers sit behind its own tree, after its clock pin by the insertion delay
+that the slice's views measure at each corner. The band branches are delayed
+by that measured insertion delay, so that the match holds at every corner.
 ``aclk`` has a small tree at the west end.
+
+The routed slice of run S9 measures these insertion delays from its clock
+pin to its 947 boundary registers, with its extracted SPEF:
+
+======  =========  ========  ========
+corner  mean (ps)  min (ps)  max (ps)
+======  =========  ========  ========
+SS      245.2      236.0     253.2
+TT      182.5      174.5     187.5
+FF      146.7      139.3     151.1
+======  =========  ========  ========
 
 The clock tree is built to these targets:
 
@@ -618,9 +628,18 @@ crossing  ``aclk`` registers and the ``clk`` registers they exchange      within
 
 Clock gates are the wrapper ``tbu_clock_gate`` on ``ICGx1_ASAP7_75t_R`` family
 cells, with the test enable on ``scan_en``, at the root of each slice and on
-the clock of each SRAM. The SRAM gate takes about 50 to 80 ps at FF, and the
-tree must absorb it, because a late SRAM clock adds to the 50 ps hold
-requirement of all 42 SRAM inputs and comes off the merge loop at SS.
+the clock of each SRAM. The SRAM gate must not add lag, because a late SRAM
+clock adds to the 50 ps hold requirement of all 42 SRAM inputs and comes off
+the merge loop at SS. An ``ICGx1`` takes about 125 ps at SS to drive the SRAM
+clock pin, so the flow sizes every slice clock gate to ``ICGx4_ASAP7_75t_L``
+before the tree is built. The tree builder would put the SRAM gates on a
+macro tree of their own, 45 to 57 ps (SS) after their flops, so the flow
+builds the register tree without them and then hangs each SRAM gate from the
+tree node that best matches the flops feeding its SRAM. Those nodes are one
+buffer level (about 50 ps at SS) apart, so the SRAM clock pins of run S9 land
+between 25.0 ps early and 28.7 ps late at SS (17.8 ps early to 13.7 ps late at
+FF), not at zero skew. No hold buffer is on the merge loop, and the slice's
+hold slack at FF is +6.1 ps in sign-off.
 
 The slice's input registers (the write input register and skid entry, the
 read and resolve request registers and the format settings) run on the free

@@ -8,8 +8,9 @@ gives the cause and the fix. Slack and TNS are at the slow corner in the
 tree they use ideal clocks and placement parasitics, so they are estimates,
 and hold is the worst hold slack under the same conditions (S5 at the fast
 corner, S6 onwards at the slow corner, since ``flow/report_placed.tcl`` loads
-the slow views only). Overflow and
-DRC count need global and detailed routing, which no run has reached yet.
+the slow views only). From the clock tree on, slack uses the propagated
+clock, and in routed runs the extracted SPEF, with hold the worst of SS and
+FF.
 Runs S3 and S4 came from scratch folders with one synthesis setting changed.
 
 ===  =====  =================  ========  ========  =========  ========  ===  =========  =============
@@ -23,6 +24,7 @@ S5   slice  placement          -197.3    -4.57     +4.2       n/a       n/a  10,
 S6   slice  placement          -82.9     -19.98    +20.0      n/a       n/a  11,253     slice_place_2
 S7   slice  placement, repair  -0.26     -0.0003   +19.8      n/a       n/a  11,310     slice_place_2
 S8   slice  placement, repair  -1.98     -0.0062   +19.7      n/a       n/a  11,310     slice_place_2
+S9   slice  GDS                -1.50     -0.0022   +7.27      0         0    11,310     slice_route_1
 T5   top    placement, repair  -59.7     -2.94     n/a        n/a       n/a  n/a        top_place_1
 T7   top    placement, repair  0.00      0.00      +13.8      n/a       n/a  149,213    top_place_1
 ===  =====  =================  ========  ========  =========  ========  ===  =========  =============

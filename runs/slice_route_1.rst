@@ -1,6 +1,6 @@
-====================================
- Run R1: slice from placement to GDS
-====================================
+=====================================
+ Run S9: slice from placement to GDS
+=====================================
 
 1  What was run
 ===============
@@ -202,6 +202,13 @@ wire length            135,151 um
 
 The IR drop is fed at the 456 VDD and 432 VSS stack positions over the M5
 straps, and stays under the slice's 1% share.
+
+With the pending list brought up to date, the run was repeated from a clean
+clone of the committed tree with ``--record`` (21 minutes at five cores),
+which wrote ``runs/signoff.csv`` and ended::
+
+    SIGNOFF OPEN tbu_slice (not signed off): 26 passed; open: mutants, slack;
+    not applicable: frozen, antenna, rebuilt, levels, goals, record
 
 5  Not checked
 ==============
