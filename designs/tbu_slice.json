@@ -64,7 +64,8 @@
       "+test=ordering",
       "+test=tiles",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=conversion"
     ]
   },
   "spec": "doc/specification.rst",

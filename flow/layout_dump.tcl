@@ -19,8 +19,13 @@ set units {
   u_tile_control* control  u_resolve_collector* resolve  u_axi_regs* axi
 }
 
+# Fill says nothing about the floorplan and would cover every gap.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [string match *FILLER* [$master getName]] ||
+      [string match *DECAP* [$master getName]]} {
+    continue
+  }
   set unit other
   if {[string match TAPCELL* [$master getName]]} {
     set unit tap

@@ -1761,6 +1761,68 @@ module tbu_tb;
       end
   endtask
 
+  // Partial writes alternate between two words of one quad, so that each
+  // bank meets its kept word across a beat that leaves the bank alone. A
+  // read of another quad of the slice is offered after every pair, and it
+  // holds the SRAMs while the next pair's first write is in the bank stage.
+  // Forwarding hits need no SRAM read, so the port takes one beat a cycle
+  // and nothing stalls. A stall would hide in the gap that the read leaves in
+  // the write stream, so the last write's retire is timed by a read of its
+  // quad, which must return 12 cycles after that write was accepted.
+  task automatic forwarding_beside_reads();
+    localparam int GROUPS = 16;
+    localparam int SETTLE = 2;
+    int unsigned first_tags [PORTS][GROUPS];
+    int unsigned last_write [PORTS];
+    int unsigned last_read [PORTS];
+    longint      span;
+    longint      wait_cycles;
+    bit [15:0]   near_mask;
+    bit [15:0]   far_mask;
+    bit [6:0]    quad;
+    bit [6:0]    other;
+
+    for (int s = 0; s < 2; s++)
+      for (int bank = 0; bank < 4; bank++) begin
+        quad      = stimulus.spread_quad(16 + s);
+        other     = stimulus.spread_quad(18 + s);
+        near_mask = 16'h0001 << (4 * bank);
+        far_mask  = 16'h0001 << (4 * ((bank + 1) % 4));
+        for (int p = 0; p < PORTS; p++) begin
+          void'(stimulus.write_random(p, quad, 0, 1'b0, near_mask));
+          void'(stimulus.write_random(p, quad, 0, 1'b0, far_mask));
+        end
+        wait_core_quiet(4);
+
+        // one item a cycle at each port
+        for (int g = 0; g < GROUPS; g++) begin
+          for (int p = 0; p < PORTS; p++)
+            first_tags[p][g] = stimulus.write_random(p, quad, 0, 1'b0, near_mask);
+          @(negedge clk);
+          for (int p = 0; p < PORTS; p++)
+            last_write[p] = stimulus.write_random(p, quad, 0, 1'b0, far_mask);
+          @(negedge clk);
+          for (int p = 0; p < PORTS; p++)
+            void'(stimulus.read(p, other, 0, 1'b0));
+          @(negedge clk);
+        end
+        for (int p = 0; p < PORTS; p++)
+          last_read[p] = stimulus.read(p, quad, 0, 1'b0);
+        wait_core_quiet(2);
+
+        for (int p = 0; p < PORTS; p++) begin
+          span        = write_accepted[first_tags[p][GROUPS - 1]] - write_accepted[first_tags[p][SETTLE]];
+          wait_cycles = read_returned[last_read[p]] - write_accepted[last_write[p]];
+          if (span != 3 * (GROUPS - 1 - SETTLE))
+            fail($sformatf("forwarding beside reads in bank %0d of slice %0d: %0d groups of three beats took %0d cycles, expected %0d",
+                           bank, 2 * p + s, GROUPS - 1 - SETTLE, span, 3 * (GROUPS - 1 - SETTLE)));
+          if (wait_cycles != 12)
+            fail($sformatf("forwarding beside reads in bank %0d of slice %0d: read of the quad returned %0d cycles after its last write was accepted, expected 12",
+                           bank, 2 * p + s, wait_cycles));
+        end
+      end
+  endtask
+
   task automatic run_ordering();
     bit [6:0]    quad_a;
     bit [6:0]    quad_b;
@@ -1782,6 +1844,7 @@ module tbu_tb;
     // back-to-back partial writes to one word at full rate
     forwarding_rate();
     forwarding_after_read();
+    forwarding_beside_reads();
     mixed_rate();
 
     // words with no enabled channel are not written
@@ -2094,6 +2157,63 @@ module tbu_tb;
   endtask
 
   // ==========================================================================
+  // Unorm conversion sweep
+  // ==========================================================================
+
+  // Attachments 0 and 2 are RGBA8, 1 and 3 RGB10A2. Every word and channel
+  // of a beat runs through the whole sweep of its width, in both slices of
+  // every port, and each batch of 128 quad slots a slice is read back before
+  // the next one overwrites it.
+  task automatic run_conversion();
+    localparam int SLOTS = 128;
+    bit [15:0]  sweep [3][$];
+    bit [255:0] data;
+    bit [5:0]   quad;
+    int         list;
+    int         slot;
+    int         index;
+
+    unorm_sweep(8, sweep[0]);
+    unorm_sweep(10, sweep[1]);
+    unorm_sweep(2, sweep[2]);
+
+    axi_write(ADDRESS_FORMAT, 32'h0000_1010, 4'hF, RESPONSE_OKAY);
+    axi_write(ADDRESS_RESOLVE, 32'h0000_0001, 4'hF, RESPONSE_OKAY);
+    start_tile();
+
+    for (int format = 0; format < 2; format++)
+      for (int beat = 0; beat < sweep[format].size(); beat++) begin
+        for (int word = 0; word < 4; word++)
+          for (int channel = 0; channel < 4; channel++) begin
+            list = (format == 1 && channel == 3) ? 2 : format;
+            data[64 * word + 16 * channel +: 16] = sweep[list][(beat + 5 * word + 67 * channel) % sweep[list].size()];
+          end
+        slot  = beat % SLOTS;
+        quad  = 6'(slot % 64);
+        index = format + 2 * (slot / 64);
+        for (int p = 0; p < PORTS; p++)
+          for (int s = 0; s < 2; s++)
+            void'(stimulus.write(p, {1'(s), quad}, index, 1'b0, 16'hFFFF, data));
+
+        // read back
+        if (slot == SLOTS - 1 || beat == sweep[format].size() - 1) begin
+          for (int p = 0; p < PORTS; p++)
+            wait_port_written(p);
+          for (int written = 0; written <= slot; written++)
+            for (int p = 0; p < PORTS; p++)
+              for (int s = 0; s < 2; s++)
+                void'(stimulus.read(p, {1'(s), 6'(written % 64)}, format + 2 * (written / 64), 1'b0));
+          wait_core_quiet(0);
+        end
+      end
+
+    note($sformatf("unorm sweep: %0d, %0d and %0d values for widths 8, 10 and 2", sweep[0].size(),
+                   sweep[1].size(), sweep[2].size()));
+    finish_tile();
+    wait_resolved(1);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2119,6 +2239,7 @@ module tbu_tb;
       "ordering":          run_ordering();
       "tiles":             run_tiles();
       "random":            run_random();
+      "conversion":        run_conversion();
       default:             fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();

@@ -88,6 +88,53 @@ package tbu_tb_pkg;
   endclass
 
   // ==========================================================================
+  // Unorm step values
+  // ==========================================================================
+
+  // Exact test of x (2^n - 1) >= step for a positive finite FP16 x
+  function automatic bit half_reaches(int half, longint unsigned steps, longint unsigned step);
+    longint unsigned significand;
+    int              exponent;
+    exponent    = half >> 10;
+    significand = (exponent == 0) ? longint'(half & 'h3FF) : longint'(1024 + (half & 'h3FF));
+    if (exponent == 0)
+      exponent = 1;
+    return ((significand * steps) << exponent) >= (step << 25);
+  endfunction
+
+  // The FP16 values on both sides of every step of floor(x (2^n - 1)), then
+  // the first, second and last mantissa of every exponent in both signs
+  function automatic void unorm_sweep(int width, ref bit [15:0] values [$]);
+    longint unsigned steps;
+    int              low;
+    int              high;
+    int              middle;
+
+    values.delete();
+    steps = (64'd1 << width) - 1;
+    for (longint unsigned step = 1; step <= steps; step++) begin
+      low  = 0;
+      high = 'h3C00;
+      while (low < high) begin
+        middle = (low + high) / 2;
+        if (half_reaches(middle, steps, step))
+          high = middle;
+        else
+          low = middle + 1;
+      end
+      values.push_back(16'(low - 1));
+      values.push_back(16'(low));
+    end
+
+    for (int sign = 0; sign < 2; sign++)
+      for (int exponent = 0; exponent < 32; exponent++) begin
+        values.push_back({1'(sign), 5'(exponent), 10'h000});
+        values.push_back({1'(sign), 5'(exponent), 10'h001});
+        values.push_back({1'(sign), 5'(exponent), 10'h3FF});
+      end
+  endfunction
+
+  // ==========================================================================
   // Beat queues of the four core ports
   // ==========================================================================
 
