@@ -9,6 +9,9 @@ export TMPDIR := /tmp
 SIGNOFF_OUT     = build/signoff
 SIGNOFF_THREADS = 8
 
+SLICE_FINAL = build/tbu_slice/results/asap7/tbu_slice/base/6_final
+TOP_FINAL   = build/tbu_top/results/asap7/tbu_top/base/6_final
+
 .PHONY: all ci lock bench early floorplan-check top-floorplan-check pictures model views signoff clean
 
 all: views
@@ -33,7 +36,7 @@ lock:
 # The slice is tested where it stands, through the top's testbench.
 bench:
 	signoff run signoff/tbu_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/tbu_top.bench
-	signoff run signoff/tbu_slice.toml --only lock,design,bench,coverage -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/tbu_slice.bench
+	signoff run signoff/tbu_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/tbu_slice.bench
 
 # The slice is judged on its placed database, the top on its synthesized
 # netlist, since CI does not place the top.
@@ -47,12 +50,12 @@ floorplan-check: slice-place
 top-floorplan-check: top-place
 	openroad -no_init -exit flow/check_top_floorplan.tcl
 
-# Layout pictures of both placed levels, committed under runs/
-pictures: slice-place top-place
-	LAYOUT_DB=$(SLICE_PLACED) LAYOUT_TSV=build/tbu_slice/placed.tsv openroad -no_init -exit flow/layout_dump.tcl
-	LAYOUT_TSV=build/tbu_slice/placed.tsv LAYOUT_PNG=runs/tbu_slice_placed.png LAYOUT_WIDTH=800 klayout -zz -r flow/layout_picture.py
-	LAYOUT_DB=$(TOP_RESULTS)/3_place.odb LAYOUT_TSV=build/tbu_top/placed.tsv openroad -no_init -exit flow/layout_dump.tcl
-	LAYOUT_TSV=build/tbu_top/placed.tsv LAYOUT_PNG=runs/tbu_top_placed.png LAYOUT_WIDTH=1400 klayout -zz -r flow/layout_picture.py
+# Layout pictures of both routed levels, committed under runs/
+pictures: $(SLICE_FINAL).gds $(TOP_FINAL).gds
+	LAYOUT_DB=$(SLICE_FINAL).odb LAYOUT_TSV=build/tbu_slice/routed.tsv openroad -no_init -exit flow/layout_dump.tcl
+	LAYOUT_TSV=build/tbu_slice/routed.tsv LAYOUT_PNG=runs/tbu_slice_routed.png LAYOUT_WIDTH=800 klayout -zz -r flow/layout_picture.py
+	LAYOUT_DB=$(TOP_FINAL).odb LAYOUT_TSV=build/tbu_top/routed.tsv openroad -no_init -exit flow/layout_dump.tcl
+	LAYOUT_TSV=build/tbu_top/routed.tsv LAYOUT_PNG=runs/tbu_top_routed.png LAYOUT_WIDTH=1400 klayout -zz -r flow/layout_picture.py
 
 # CI does not route the slice, so the top is built on the views of the
 # placed slice.
@@ -64,8 +67,6 @@ ci:
 # ----------------------------------------------------------------------------
 
 VIEWS_DIR   = build/views/tbu_top
-SLICE_FINAL = $(SLICE_RESULTS)/6_final
-TOP_FINAL   = $(TOP_RESULTS)/6_final
 
 views: $(TOP_FINAL).gds
 	@mkdir -p $(VIEWS_DIR)/logs

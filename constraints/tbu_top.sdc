@@ -126,8 +126,11 @@ port_budget $axi_clock  0 {test_mode}
 # ----------------------------------------------------------------------------
 
 # Each reset is timed from its pin, with nothing spent outside the block.
-port_budget $core_clock 0 {rst_n}
-port_budget $axi_clock  0 {aresetn}
+# The resets take the plain clock and not the registers' mean arrival,
+# because their bound below ignores clock latency, and a reference pin
+# would add the whole tree's latency to the pin's arrival.
+port_budget [list -clock clk]  0 {rst_n}
+port_budget [list -clock aclk] 0 {aresetn}
 
 # rst_n asserts asynchronously into the core and port synchronizers, whose
 # outputs gate the core readies and valids at once. The assertion must reach

@@ -793,14 +793,19 @@ run                    contents
 ``reset_axi``          ``aresetn`` alone in mid-traffic, first access
 ``ordering``           write and read in one cycle, write-read-write, partial-full-partial merges
                        in every slice and both buffers, zero-mask words, tile change behind a read,
-                       forwarding rate, partial then full writes
+                       forwarding rate, forwarding beside reads in every bank, partial then full
+                       writes
 ``tiles``              beats held before a tile, ignored ``tile_done``, drain in mid-stream and with
                        both slices of a port retiring together, every slice drained in both
                        buffers with reads waiting at ``tile_done``, drain time, resolve order
 ``random``             constrained random traffic, run with ``+seed=1`` and with ``+seed=2``
+``conversion``         every step boundary of the 2-, 8- and 10-bit unorm channels, with
+                       mantissas 0, 1 and 0x3FF of every exponent in both signs, through every
+                       word and channel position of both slices of every port, read back through
+                       subpass and resolve
 =====================  ==========================================================================
 
-All eleven runs pass on the RTL. The runs that measure a figure of section 1
+All twelve runs pass on the RTL. The runs that measure a figure of section 1
 print it as follows:
 
 ==========================  ========  ===============================================

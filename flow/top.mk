@@ -1,5 +1,5 @@
 # ============================================================================
-# top.mk    Top synthesis, floorplan and placement
+# top.mk    Top flow from synthesis to GDS
 # ============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -14,10 +14,16 @@ TOP_STAMPS   = $(TOP_WORK)/stamps
 TOP_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_DONT_USE_SYNTH = $(TOP_DONT_USE) *_ASAP7_75t_SL
 
+# The slice's GDS is merged into the top's at the end.
+TOP_SLICE_GDS = build/tbu_slice/results/asap7/tbu_slice/base/6_final.gds
+TOP_INSERTION = $(foreach corner,slow typical fast,$(TOP_ABSTRACT)/insertion_$(corner).txt)
+
 TOP_THREADS = 4
 TOP_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=flow/tbu_top/config.mk \
               WORK_HOME=$(TOP_WORK) \
+              TOP_SLICE_ABSTRACT=$(TOP_ABSTRACT) \
+              TOP_SLICE_GDS=$(TOP_SLICE_GDS) \
               NUM_CORES=$(TOP_THREADS)
 
 # ----------------------------------------------------------------------------
@@ -51,6 +57,27 @@ TOP_PLACE_INPUTS = $(TOP_SETTINGS) \
                    flow/tbu_top/repair.tcl \
                    flow/tbu_top/scan.tcl
 
+TOP_CTS_INPUTS = $(TOP_SETTINGS) \
+                 $(TOP_RESULTS)/3_place.odb \
+                 $(TOP_INSERTION) \
+                 constraints/tbu_top.sdc \
+                 flow/tbu_top/clock_roots.tcl \
+                 flow/tbu_top/clock_skew.tcl \
+                 flow/tbu_top/post_cts.tcl
+
+TOP_GRT_INPUTS = $(TOP_SETTINGS) \
+                 $(TOP_RESULTS)/4_cts.odb \
+                 flow/tbu_top/clock_skew.tcl \
+                 flow/tbu_top/post_global_route.tcl
+
+TOP_ROUTE_INPUTS = $(TOP_SETTINGS) \
+                   $(TOP_RESULTS)/5_1_grt.odb
+
+TOP_FINAL_INPUTS = $(TOP_SETTINGS) \
+                   $(TOP_RESULTS)/5_route.odb \
+                   $(TOP_SLICE_GDS) \
+                   flow/tbu_top/pre_final_report.tcl
+
 # A stamp is rewritten only when the hashes differ, so its date moves only
 # with the content of the inputs.
 define top_stamp
@@ -59,7 +86,7 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: top-synth top-floorplan top-place FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -100,3 +127,47 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha256
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-place
 
 top-place: $(TOP_RESULTS)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+$(TOP_STAMPS)/cts.sha256: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call top_stamp,$(TOP_CTS_INPUTS))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-cts
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+# ----------------------------------------------------------------------------
+# Global and detailed routing
+# ----------------------------------------------------------------------------
+
+$(TOP_STAMPS)/grt.sha256: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call top_stamp,$(TOP_GRT_INPUTS))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-5_1_grt
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_STAMPS)/route.sha256: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	$(call top_stamp,$(TOP_ROUTE_INPUTS))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+# ----------------------------------------------------------------------------
+# Fill, final report and GDS
+# ----------------------------------------------------------------------------
+
+$(TOP_STAMPS)/final.sha256: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call top_stamp,$(TOP_FINAL_INPUTS))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha256
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-finish do-gds
+
+top-final: $(TOP_RESULTS)/6_final.gds

@@ -6,8 +6,9 @@ export DESIGN_NAME     = tbu_top
 export DESIGN_NICKNAME = tbu_top
 export PLATFORM        = asap7
 
-TOP_FLOW_DIR       = flow/tbu_top
-TOP_SLICE_ABSTRACT = build/tbu_slice/abstract
+export TOP_FLOW_DIR = flow/tbu_top
+TOP_SLICE_ABSTRACT  = build/tbu_slice/abstract
+TOP_SLICE_GDS       = build/tbu_slice/results/asap7/tbu_slice/base/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -99,3 +100,56 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 export SCAN_CHAINS            = clk 16 17 18 aclk 19
 export SCAN_BUFFER            = BUFx2_ASAP7_75t_R A Y
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The slice clock pins and the band registers get their own roots and
+# trees. Delay stages then put the band registers one slice insertion delay
+# (from the slice's views) after each slice clock pin, and the aclk
+# registers level with the band registers.
+export PRE_CTS_TCL                = $(TOP_FLOW_DIR)/clock_roots.tcl
+export POST_CTS_TCL               = $(TOP_FLOW_DIR)/post_cts.tcl
+export TOP_INSERTION_DIR          = $(TOP_SLICE_ABSTRACT)
+export TOP_SDC                    = constraints/tbu_top.sdc
+export TOP_CLOCK_ROOT_CELL        = BUFx12f_ASAP7_75t_R
+
+# The delay stages are HB4 delay cells for the bulk and BUFx2 for the last
+# steps. They are SLVT, whose delay changes least from SS to FF (1.9 times
+# against 2.1 in RVT), because the trees they are matched to are partly
+# wire delay. DONT_USE_CELLS bars every *xp* cell, HB4xp67 among them, to
+# keep repair off them, so the chains name it directly.
+export TOP_CLOCK_DELAY_CELLS      = HB4xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+export TOP_CLOCK_DELAY_STAGES_MAX = 40
+
+# The slice Liberty's clock tree path comes from its own view and must not
+# steer the top's tree, so macro insertion delay is off.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                  -clk_nets {clk_slices clk_band aclk}
+
+# Timing is repaired in POST_CTS_TCL, once the band delay is in and the port
+# budgets follow the built tree.
+export SKIP_CTS_REPAIR_TIMING     = 1
+export HOLD_SLACK_MARGIN          = 10
+export SETUP_SLACK_MARGIN         = 0
+
+# Repair after the tree and at global route works on the worst tenth of the
+# failing endpoints. On the stand-in views it ran for over 30 minutes at 100%
+# with no gain in the worst slack after the first few hundred moves.
+export TNS_END_PERCENT            = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL        = $(TOP_FLOW_DIR)/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl
+export ADDITIONAL_GDS       = $(TOP_SLICE_GDS)
