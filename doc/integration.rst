@@ -91,11 +91,10 @@ from the pins to the port registers.
 6  Views
 ========
 
-The hand-off views come from the routed databases, which do not exist yet.
-The target that will write them (``make views``) is not in the Makefile yet.
-It is to write them to ``build/views/tbu_top/`` for the frozen design and to
-``build/views/tbu_top_eco/`` for the design with the late change, which is
-the one to integrate. Each folder will hold:
+``make views`` writes the hand-off views of the routed top to
+``build/views/tbu_top/``. The design with the late change will get its own
+folder, ``build/views/tbu_top_eco/``, which is the one to integrate. Each
+folder holds:
 
 ===========  ==============================================  ========================================
 view         file                                            contents
@@ -106,7 +105,7 @@ abstract     ``tbu_top.lef``                                 outline, pins, obst
 timing       ``tbu_top_ss.lib``, ``tbu_top_tt.lib``,         SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77
              ``tbu_top_ff.lib``                              V 0 C
 netlist      ``tbu_top.v``                                   top and slice netlists, scan stitched
-parasitics   ``tbu_top.spef``                                extracted from the routed top
+parasitics   ``tbu_top.spef``, ``tbu_slice.spef``            extracted from the routed top and slice
 constraints  ``tbu_top.func.sdc``, ``tbu_top.shift.sdc``     one file a mode
 ===========  ==============================================  ========================================
 

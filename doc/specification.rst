@@ -551,13 +551,23 @@ plus the SRAMs fills 52% of the core, with an aspect ratio of at most 1.5:
     A_core = (A_cells + 8 x 351.1 um2) / 0.52
     H      = A_core / W,                         69.9 um <= H <= 157.4 um
 
-The outline is set from the placed netlist. Run S8 gives a die of 107.136 x
-105.570 um (11,310 um2) and a core of 104.976 x 103.410 um, where the scan
-netlist's 2,830 um2 and the SRAMs' 2,809 um2 fill 51.95%, with an aspect
-ratio of 1.02. The outline is fixed at RTL freeze, which has not been
-declared yet. Above about
-5,770 um2 of cells the height reaches its limit and the pair channels must
-widen. The 52% figure binds the outline. The routed utilization, with taps,
+The RTL is frozen, and the outline with it. The scan netlist's 2,830 um2
+and the SRAMs' 2,809 um2 fill 51.95% of a core of 104.976 x 103.410 um,
+which gives the frozen outline:
+
+=========  ======================  ==========
+item       size                    area
+=========  ======================  ==========
+die        107.136 x 105.570 um    11,310 um2
+core       104.976 x 103.410 um    10,856 um2
+aspect     1.02
+=========  ======================  ==========
+
+The flow still derives the outline from the scan netlist, and the
+floorplan check in CI holds it to these figures. From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test. Above about
+5,770 um2 of cells the height would reach its limit and the pair channels
+would have to widen. The 52% figure binds the outline. The routed utilization, with taps,
 clock tree and repair, is reported beside it and will read several points
 higher.
 
@@ -763,8 +773,9 @@ own sign-off configuration and the same limits.
 To make room, the unorm conversion is its own module (``tbu_unorm``) and its
 own pipeline stage, packer stage 1, with at least 250 ps of slack at SS. The
 carry prefix, the sum and the NaN gate of rounding add about 200 to 230 ps
-with derate, so 20 to 50 ps remain and no register moves. The slack is
-reported at RTL freeze from the placed slice and held there. The 52%
+with derate, so 20 to 50 ps remain and no register moves. At RTL freeze the
+stage has +307.7 ps at SS on the placed slice (run S8) and +311.2 ps on the
+routed slice with its extracted SPEF (run S9). The 52%
 utilization leaves room near the stage for the new cells.
 
 12  Verification

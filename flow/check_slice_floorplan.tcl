@@ -132,6 +132,15 @@ if {abs($utilization - 52.0) <= 1.0} {
   miss [format "utilization %.2f%%, target 52 +- 1" $utilization]
 }
 
+# The outline was frozen with the RTL. The flow still derives it from the
+# scan netlist, so a change of either shows here.
+set frozen_die {107.136 105.570}
+if {[um [$die dx] $dbu] == [lindex $frozen_die 0] && [um [$die dy] $dbu] == [lindex $frozen_die 1]} {
+  pass "die [join $frozen_die { x }] um, the frozen outline"
+} else {
+  miss "die [um [$die dx] $dbu] x [um [$die dy] $dbu] um, frozen outline [join $frozen_die { x }] um"
+}
+
 set aspect [expr {double(max([$die dx], [$die dy])) / min([$die dx], [$die dy])}]
 if {$aspect <= 1.5} {
   pass [format "aspect ratio %.3f (at most 1.5)" $aspect]
