@@ -184,7 +184,21 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 repair_timing_helper
+
+# The port reset synchronizers are fixed in the top row, and repair may
+# upsize them into their neighbours. They are released for this
+# legalization and fixed again after it.
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    lappend fixed $inst
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -8,36 +8,48 @@ RGB10A2, R11G11B10F, RG16F or R32F) and read them back as subpass inputs, and a
 1.1 GHz core clock as eight hardened slices (`tbu_slice`, eight 256x32 SRAMs
 each) in one row under the top level `tbu_top`.
 
-![Placed top level](runs/tbu_top_placed.png)
+![Routed slice](runs/tbu_slice_routed.png)
 
-The design is **not signed off**. Both levels are placed at 909 ps; clock
-trees, routing, GDS and the sign-off runs of the layout are still to come.
+The design is **not signed off**. The RTL is frozen, with the slice outline
+at 107.136 x 105.570 um (11,310 um2). The slice is routed to GDS and its
+whole sign-off run ends `SIGNOFF OPEN`: 26 checks pass, and setup at SS
+misses by 4.5 ps. The top's clock tree stage does not yet meet timing, so
+the top has no routing, GDS or whole sign-off run, and the flat timing run
+across both levels has not been made. `make signoff` has not yet run from a
+clean checkout. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
-Each figure names the run that made it (see `runs/README.rst`). Placed slack
-uses ideal clocks and placement parasitics at the slow corner with 5% OCV and
-27 ps of uncertainty, and the SRAM timing rests on its typical-only view with
-a 10% derate, so those figures are estimates.
+Each figure names the run that made it (see `runs/README.rst`). Sign-off
+figures are from `signoff run` with extracted parasitics, 5% OCV and 27 ps
+of setup uncertainty. Timing through the SRAMs rests on their typical-only
+view with a 10% derate, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 909 ps at each level and flat | slice placed WNS -1.98 ps, TNS -6.2 ps; top placed WNS 0.00 ps | S8, T7 |
+| core clock, slice | 909 ps, setup and hold at SS and FF, both modes | setup at SS -4.5 ps (`res_data` outputs) and -0.7 ps inside; TT +86.9 ps, FF +134.0 ps; hold +24.5 ps SS, +6.1 ps FF; shift mode +9.09 ns setup | S9 sign-off |
+| core clock, top | 909 ps at each level and flat | after the clock tree, WNS -97.6 ps, hold -52.6 ps (flow timing, placement parasitics); not routed | T12 |
+| flat timing | 909 ps across both levels | not run (needs the routed top) | |
 | write throughput | 4 quad-attachment writes a cycle | 4.000 (both workload shapes) | bench `+test=workload`, `+test=workload_lighting` |
 | subpass read latency | at most 8 cycles | 6 cycles | bench `+test=subpass` |
 | resolve of one tile | 256 cycles | 256 cycles | bench `+test=resolve` |
-| unorm stage reserve | at least 250 ps at SS | +307.7 ps placed | S8 |
-| merge loop | one cycle | +382 to +433 ps placed | S8 |
-| slice utilization | 52% | 51.95% (scan netlist plus SRAMs), 52.17% placed | S8 |
-| slice outline | aspect ratio at most 1.5 | 107.136 x 105.570 um (11,310 um2), 1.02 | S8 |
-| slice size | about 22,000 cells | 22,481 placed cells, 2,217 flops, 8 SRAMs | S8 |
+| unorm stage reserve | at least 250 ps at SS | +311.2 ps routed | S9 |
+| merge loop | one cycle | +382.4 to +438.7 ps at SS, routed, no hold buffer on it | S9 |
+| slice utilization | 52% | 51.95% binding (scan netlist plus SRAMs), 53.5% routed | S8, S9 sign-off |
+| slice outline | aspect ratio at most 1.5 | 107.136 x 105.570 um (11,310 um2), 1.02, frozen | S8 |
+| slice size | about 22,000 cells | 23,812 placed cells, 2,217 flops, 8 SRAMs | S9 |
 | top size | about 17,000 cells (estimate corrected to 35,000) | 35,024 placed cells, 5,883 flops | T7 |
 | channels between slices | at most 12 um | 6.048 um, die 910.44 x 163.89 um | T7 |
-| SLVT share | at most 35% of cells | slice 0%, top 0.1% (41 cells) | S8, T7 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (one survivor listed in the open items) | `make bench` in CI |
-| static IR drop | 3% per rail (1% slice, 2% top) | not run yet | |
-| setup and hold at SS and FF, both modes | no negative slack | not run yet (needs the clock tree and routing) | |
-| DRC, LVS, antennas | clean | not run yet | |
+| reserved M6 tracks | every third track free in the slice | 0 of 699 slice M6 shapes on the 550 reserved tracks | S9 |
+| SLVT share | at most 35% of cells | slice 0%, top 0.2% placed | S9, T12 |
+| slice clock | SRAM clock pins balanced with their flops | -25.0 to +28.7 ps at SS, skew 19.3 ps, insertion 245.2 ps SS, 146.7 ps FF | S9 |
+| port register skew | top and slice registers within 30 ps | band +31.0 ps SS, +17.2 ps FF; worst slice 77.9 ps (after the tree, estimate) | T12 |
+| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.376% (2.63 mV) fed at the top's stack positions; top not run | S9 sign-off |
+| DRC, LVS | clean | slice DRC 0, LVS pass; top not run | S9 sign-off |
+| coverage | 90% of lines and branches | top 99.83% and 99.65%, slice 99.64% and 99.28% | `make bench` in CI |
+| mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20; slice 27 of 30 and 15 of 20 | `make bench` in CI |
+| scan shift | every chain | 20 chains pass on the routed slice with the placed top | `make scan-shift`, S9 and T12 |
+| four-state reset | no control output unknown after each reset | pass on the routed slice with the placed top | `make reset-four-state`, S9 and T12 |
 
 ## Using the repository
 
@@ -50,16 +62,22 @@ The project needs these tools, which the machine provides:
 * `rumur` (Debian package) for `make model`.
 
 The test command is `.ci/run`, which runs `make ci`: the lock check, the
-testbench with its mutants at both levels, the slice flow through placement,
-the early sign-off runs of both levels and the slice floorplan check.
+testbench with its coverage and mutants at both levels, the slice flow
+through placement, the early sign-off runs of both levels and the slice
+floorplan check. It took 24 minutes on this machine.
 
 | target | what it does |
 |---|---|
-| `make slice-place` | slice synthesis, floorplan and placement into `build/tbu_slice/` |
-| `make top-place` | slice abstract, top synthesis, floorplan and placement into `build/tbu_top/` |
-| `make bench` | `signoff run --only lock,design,bench,mutants` |
+| `make slice-final` | slice synthesis to GDS into `build/tbu_slice/` (stages `slice-place`, `slice-cts`, `slice-grt`, `slice-route`) |
+| `make slice-abstract` | the slice's LEF, Liberty per corner, netlist and insertion delays for the top |
+| `make top-final` | top synthesis to GDS into `build/tbu_top/` (stages `top-place`, `top-cts`, `top-grt`, `top-route`) |
+| `make views` | hand-off views of the routed top into `build/views/tbu_top/` |
+| `make signoff` | every level to GDS, `signoff run` on each, then `make checks` |
+| `make checks` | the project's own checks: flat timing and port register skew, scan shift, four-state reset, design figures |
+| `make bench` | `signoff run --only lock,design,bench,mutants,coverage` at both levels |
 | `make early` | `signoff run --early` on the placed slice and the synthesized top |
-| `make floorplan-check` | the slice's floorplan and scan targets on its placed database |
+| `make floorplan-check` | the slice's floorplan, frozen outline and scan targets on its placed database |
+| `make pictures` | layout pictures of both routed levels under `runs/` |
 | `make model` | the Murphi models of the ordering protocol and the bank pipeline (outside CI) |
 
 A stage runs again only when the content of its inputs changes. `build/` may
@@ -72,7 +90,9 @@ be a link to a cache folder; everything in it is rebuilt from committed files.
 | `rtl/` | SystemVerilog of the slice, the top and the shared wrappers |
 | `tb/`, `model/` | testbench, reference model, Murphi models |
 | `constraints/` | SDC of each level for the `func` and `shift` modes |
-| `flow/` | flow settings and hook scripts of each level, own checks |
+| `flow/` | flow settings and hook scripts of each level, floorplan checks |
+| `checks/` | the project's own checks beside the sign-off command |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | run table, run records, layout pictures |
+| `runs/` | run table, run records, sign-off figures, layout pictures |
+| `tests/cases/` | bad inputs that each own check is seen to fail on |
