@@ -25,9 +25,11 @@ S6   slice  placement          -82.9     -19.98    +20.0      n/a       n/a  11,
 S7   slice  placement, repair  -0.26     -0.0003   +19.8      n/a       n/a  11,310     slice_place_2
 S8   slice  placement, repair  -1.98     -0.0062   +19.7      n/a       n/a  11,310     slice_place_2
 S9   slice  GDS                -1.50     -0.0022   +7.27      0         0    11,310     slice_route_1
+S10  slice  GDS, timing ECO    +2.24     0.00      +6.07      0         0    11,310     slice_eco_1
 T5   top    placement, repair  -59.7     -2.94     n/a        n/a       n/a  n/a        top_place_1
 T7   top    placement, repair  0.00      0.00      +13.8      n/a       n/a  149,213    top_place_1
 T11  top    clock tree         n/a       n/a       n/a        n/a       n/a  149,213    top_route_1
 T12  top    clock tree, fail   -97.6     n/a       -52.6      n/a       n/a  149,213    top_route_1
+T13  top    global route       -189.4    -102.5    n/a        0         n/a  149,213    top_route_1
 ===  =====  =================  ========  ========  =========  ========  ===  =========  =============
 

@@ -1,6 +1,6 @@
-=========================================
- Runs T11 and T12: top clock tree stage
-=========================================
+===============================================
+ Runs T11 to T13: top clock tree stage
+===============================================
 
 1  What was run
 ===============
@@ -128,3 +128,22 @@ search stopped with none. Why that stage did not help was not examined.
 The band registers' latency is about 900 ps at SS, and the slice and band
 trees share only the clock pin's net, so 5% OCV takes about 45 ps from each
 side of every path between a slice and the band.
+
+6  Run T13
+==========
+
+T13 repeated the clock tree stage of T12 with the synchronizer cells
+released for legalization, which then passed. The tree came out as in T12
+(band skew +30.7 ps at SS and +17.1 ps at FF, worst slice 79.1 ps at SS on
+slice 7, for which no delay stage helped). Global routing ended with no
+overflow and 13.5% of the resources used::
+
+    Total          8803828       1192100           13.54%             0 /  0 /  0
+
+With the router's parasitics, setup at SS read -189.4 ps and TNS -102.5 ns,
+worst at ``u_slice7/res_attachment[0]``. Repair at global route made no
+progress in 900 iterations and the run was stopped there. The cause lies in
+the clock structure of section 5: about 900 ps of band latency with no
+common path to the slices, and slice 7's clock pin 79 ps off its target.
+The next run must tap the slices and the band from one tree, so that most
+of the latency is common, before timing repair can close the top.
