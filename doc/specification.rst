@@ -827,6 +827,14 @@ figure                      measured  run
 ``resolve_cycles``          256       ``+test=resolve``
 ==========================  ========  ===============================================
 
+The slice's mutants are caught 27 of 30 and 15 of 20 in control. The
+survivors, traced by reading the RTL, change nothing at the top's pins as
+far as that tracing goes: a clock gate held open (an SRAM gate, and the
+slice's root gate through ``input_busy``), extra SRAM reads whose data no
+stage takes, ``retire_entry`` loading while ``retire_valid`` is low, and
+``wr_ready`` ungated by a reset that the port's own station already covers.
+The last two would need a bench with the slice alone.
+
 The project's own scripts add a scan shift simulation through every chain, a
 four-state reset simulation, and the flat timing run across both levels with
 extracted parasitics at SS and FF.

@@ -9,8 +9,8 @@ tbu_slice,excepted_endpoints,0
 tbu_slice,exceptions,2
 tbu_slice,hold_slack_ns,0.006088
 tbu_slice,period_ns,0.909
-tbu_slice,power_mw,28.4922
-tbu_slice,setup_slack_ns,-0.004535
+tbu_slice,power_mw,28.4923
+tbu_slice,setup_slack_ns,0.006132
 tbu_slice,synth_cells,22674
 tbu_slice,timed_endpoints,10192
 tbu_slice,wire_length_um,135151

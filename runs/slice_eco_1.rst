@@ -67,6 +67,32 @@ the unorm stage's reserve, which sign-off does not time.
 Hold is checked by the stage and not repaired. The swaps go from RVT to LVT
 only, since the slice's flow loads no SLVT views. The checks inside the
 stage (a moved or resized held cell, a miss left) were seen to fail on
-edited copies of the script in the scratch folder, which are not kept. The
-whole sign-off figures of the repaired slice are given in the run table
-once its recorded run has been made.
+edited copies of the script in the scratch folder, which are not kept.
+
+5  Sign-off
+===========
+
+The stage was then run on the slice's own build (``make slice-final``, 8
+Vt swaps as in the scratch run), and the whole sign-off run was repeated
+from a clean clone of the committed tree with ``--record`` (19 minutes at
+seven cores)::
+
+    SIGNOFF PASS tbu_slice: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, record
+
+Its slack by mode and corner is as follows (ps).
+
+=====  ======  ======  =======
+mode   corner  setup   hold
+=====  ======  ======  =======
+func   SS      +6.1    +24.5
+func   TT      +89.8   +12.3
+func   FF      +134.0  +6.1
+shift  SS      +9,097  +24.5
+shift  FF      +9,225  +6.1
+=====  ======  ======  =======
+
+DRC has 0 judged markers, LVS and equivalence pass, IR drop is 0.376%
+(2.63 mV) against the slice's 1% share, the clock skew is 19.3 ps and the
+port skew 9.8 ps, and the slice's mutants are caught 27 of 30 (90%) and 15
+of 20 in control. The utilization is 53.5% routed, with 23,812 placed cells.
