@@ -9,6 +9,10 @@ export TMPDIR := /tmp
 SIGNOFF_OUT     = build/signoff
 SIGNOFF_THREADS = 8
 
+# A release run from a clean checkout records its verdicts in runs/signoff.csv
+# with SIGNOFF_RECORD=--record.
+SIGNOFF_RECORD  =
+
 SLICE_FINAL = build/tbu_slice/results/asap7/tbu_slice/base/6_final
 TOP_FINAL   = build/tbu_top/results/asap7/tbu_top/base/6_final
 
@@ -99,9 +103,9 @@ views: $(TOP_FINAL).gds
 signoff:
 	failed=""; \
 	$(MAKE) --no-print-directory slice-final || failed="$$failed slice-final"; \
-	signoff run signoff/tbu_slice.toml -j $(SIGNOFF_THREADS) || failed="$$failed tbu_slice"; \
+	signoff run signoff/tbu_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || failed="$$failed tbu_slice"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
-	signoff run signoff/tbu_top.toml -j $(SIGNOFF_THREADS) || failed="$$failed tbu_top"; \
+	signoff run signoff/tbu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || failed="$$failed tbu_top"; \
 	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

@@ -79,10 +79,20 @@ TOP_FINAL_INPUTS = $(TOP_SETTINGS) \
                    flow/tbu_top/pre_final_report.tcl
 
 # A stamp is rewritten only when the hashes differ, so its date moves only
-# with the content of the inputs.
+# with the content of the inputs. The second argument is the section title
+# of both settings files at which the stage's own settings end.
+top_section = awk -v stop='$(1)' \
+  'stop != "" && $$0 == "\# " stop {exit} {line[++n] = $$0} \
+   END {while (n > 0 && (line[n] == "" || line[n] ~ /^\# -+$$/)) n--; for (i = 1; i <= n; i++) print line[i]}'
+
 define top_stamp
 	@mkdir -p $(TOP_STAMPS)
-	@sha256sum $(1) > $@.new
+	@for file in $(1); do \
+	  case " $(TOP_SETTINGS) " in \
+	    *" $$file "*) printf '%s  %s\n' "$$($(call top_section,$(2)) $$file | sha256sum | cut -c1-64)" $$file ;; \
+	    *) sha256sum $$file ;; \
+	  esac; \
+	done > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
@@ -94,7 +104,7 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 $(TOP_STAMPS)/synth.sha256: $(TOP_ABSTRACT_VIEWS) FORCE
-	$(call top_stamp,$(TOP_SYNTH_INPUTS))
+	$(call top_stamp,$(TOP_SYNTH_INPUTS),Clock tree)
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha256
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE_SYNTH)' do-yosys-canonicalize do-yosys do-1_synth
@@ -108,7 +118,7 @@ top-synth: $(TOP_RESULTS)/1_synth.odb
 # The constraints are copied in afresh, so that editing them needs no new
 # synthesis.
 $(TOP_STAMPS)/floorplan.sha256: $(TOP_RESULTS)/1_synth.odb FORCE
-	$(call top_stamp,$(TOP_FLOORPLAN_INPUTS))
+	$(call top_stamp,$(TOP_FLOORPLAN_INPUTS),Clock tree)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha256
 	cp constraints/tbu_top.sdc $(TOP_RESULTS)/1_synth.sdc
@@ -121,7 +131,7 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 # ----------------------------------------------------------------------------
 
 $(TOP_STAMPS)/place.sha256: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	$(call top_stamp,$(TOP_PLACE_INPUTS))
+	$(call top_stamp,$(TOP_PLACE_INPUTS),Clock tree)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha256
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-place
@@ -133,7 +143,7 @@ top-place: $(TOP_RESULTS)/3_place.odb
 # ----------------------------------------------------------------------------
 
 $(TOP_STAMPS)/cts.sha256: $(TOP_RESULTS)/3_place.odb FORCE
-	$(call top_stamp,$(TOP_CTS_INPUTS))
+	$(call top_stamp,$(TOP_CTS_INPUTS),Routing)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-cts
@@ -141,11 +151,11 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # ----------------------------------------------------------------------------
-# Global and detailed routing
+# Routing
 # ----------------------------------------------------------------------------
 
 $(TOP_STAMPS)/grt.sha256: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call top_stamp,$(TOP_GRT_INPUTS))
+	$(call top_stamp,$(TOP_GRT_INPUTS),Finishing)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-5_1_grt
@@ -153,7 +163,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 $(TOP_STAMPS)/route.sha256: $(TOP_RESULTS)/5_1_grt.odb FORCE
-	$(call top_stamp,$(TOP_ROUTE_INPUTS))
+	$(call top_stamp,$(TOP_ROUTE_INPUTS),Finishing)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -161,7 +171,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256
 top-route: $(TOP_RESULTS)/5_route.odb
 
 # ----------------------------------------------------------------------------
-# Fill, final report and GDS
+# Finishing
 # ----------------------------------------------------------------------------
 
 $(TOP_STAMPS)/final.sha256: $(TOP_RESULTS)/5_route.odb FORCE

@@ -1,18 +1,22 @@
 # ============================================================================
-# clock_roots.tcl    Core clock split into slice and band roots
+# clock_roots.tcl    Core clock trunk with one tap per slice
 # ============================================================================
 
-# The tree builder balances every sink of a net to one latency, but the
-# slices' boundary registers sit one slice insertion delay behind their
-# clock pins. The slice clock pins and the band registers therefore get a
-# root and a tree each, and delay stages align them after the build.
+# The trunk is built here, before the tree builder runs, as a balanced
+# binary tree along the south side of the slice row. Each slice has a tap
+# under its clock pin, and the tap also drives the root of that slice
+# column's band registers. The slice and its band registers therefore share
+# every buffer down to the tap, so OCV only acts on what lies below it. The
+# tree builder then builds the column trees alone (CTS_ARGS -clk_nets).
+# Hooks are sourced inside a procedure, so what the procedures below share
+# is global.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-set root_master [$db findMaster $::env(TOP_CLOCK_ROOT_CELL)]
-if {$root_master eq "NULL"} {
-  utl::error FLW 961 "no master $::env(TOP_CLOCK_ROOT_CELL) for the clock roots"
+set ::trunk_master [$db findMaster $::env(TOP_CLOCK_ROOT_CELL)]
+if {$::trunk_master eq "NULL"} {
+  utl::error FLW 961 "no master $::env(TOP_CLOCK_ROOT_CELL) for the clock trunk"
 }
 
 set clk_port [$block findBTerm clk]
@@ -21,42 +25,130 @@ set pin_box  [$clk_port getBBox]
 set core     [$block getCoreArea]
 
 # ----------------------------------------------------------------------------
-# Roots at the clock pin
+# Slice clock pins and the tap row
 # ----------------------------------------------------------------------------
 
-set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set y [expr {max([$pin_box yMin], [$core yMin])}]
-set slice_net [odb::dbNet_create $block clk_slices]
-set band_net  [odb::dbNet_create $block clk_band]
-$slice_net setSigType CLOCK
-$band_net  setSigType CLOCK
+set taps {}
+set row_bottom {}
+for {set index 0} {$index < 8} {incr index} {
+  set slice [$block findInst u_slice$index]
+  if {$slice eq "NULL"} {
+    utl::error FLW 962 "no instance u_slice$index"
+  }
+  set box [[$slice findITerm clk] getBBox]
+  lappend taps [list $index [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set slice_box [$slice getBBox]
+  if {$row_bottom eq "" || [$slice_box yMin] < $row_bottom} {
+    set row_bottom [$slice_box yMin]
+  }
+}
+set ::tap_y   [expr {$row_bottom - round($::env(TOP_CLOCK_TAP_OFFSET_UM) * $dbu)}]
+set ::segment [expr {round($::env(TOP_CLOCK_TRUNK_SEGMENT_UM) * $dbu)}]
 
-set slice_sinks 0
-set band_sinks  0
+proc trunk_buffer {name input_net x y {net_name ""}} {
+  if {$net_name eq ""} {
+    set net_name ${name}_net
+  }
+  set block [ord::get_db_block]
+  set inst  [odb::dbInst_create $block $::trunk_master $name]
+  set net   [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {$x - [$::trunk_master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# A branch runs along the tap row to the centre of its taps, with repeaters
+# at equal steps no longer than one segment. Both halves of every branch
+# then see the same wire and the same stages, so the taps arrive together.
+proc trunk_branch {input_net from_x taps} {
+  set first [lindex $taps 0 1]
+  set last  [lindex $taps end 1]
+  set x     [expr {($first + $last) / 2}]
+  set steps [expr {max(1, int(ceil(double(abs($x - $from_x)) / $::segment)))}]
+  set net   $input_net
+  for {set step 1} {$step < $steps} {incr step} {
+    set repeater_x [expr {$from_x + ($x - $from_x) * $step / $steps}]
+    set net [trunk_buffer clk_trunk_[incr ::trunk_count] $net $repeater_x $::tap_y]
+  }
+  if {[llength $taps] == 1} {
+    return [trunk_buffer clk_tap_[lindex $taps 0 0] $net $x $::tap_y]
+  }
+  set net  [trunk_buffer clk_trunk_[incr ::trunk_count] $net $x $::tap_y]
+  set half [expr {[llength $taps] / 2}]
+  trunk_branch $net $x [lrange $taps 0 [expr {$half - 1}]]
+  trunk_branch $net $x [lrange $taps $half end]
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Band registers by slice column
+# ----------------------------------------------------------------------------
+
+# A band register belongs to the slice whose column holds its centre. The
+# columns meet midway between the clock pins, and the row's ends belong to
+# slices 0 and 7.
+set band_sinks {}
 foreach iterm [$clk_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
   set inst [$iterm getInst]
-  $iterm disconnect
   if {[[$inst getMaster] isBlock]} {
-    $iterm connect $slice_net
-    incr slice_sinks
-  } else {
-    $iterm connect $band_net
-    incr band_sinks
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set column 0
+  for {set index 1} {$index < 8} {incr index} {
+    if {$x >= ([lindex $taps $index-1 1] + [lindex $taps $index 1]) / 2} {
+      set column $index
+    }
+  }
+  dict lappend band_sinks $column $iterm
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {max([$pin_box yMin], [$core yMin])}]
+set ::trunk_count 0
+set root_net [trunk_buffer clk_root $clk_net $root_x $root_y]
+trunk_branch $root_net $root_x $taps
+
+# ----------------------------------------------------------------------------
+# Taps: slice clock pin and column root
+# ----------------------------------------------------------------------------
+
+# The column root is the point where the delay stages for the slice's
+# insertion delay go in after the tree is built.
+foreach tap $taps {
+  lassign $tap index x
+  set tap_net [$block findNet clk_tap_${index}_net]
+  set slice_pin [[$block findInst u_slice$index] findITerm clk]
+  $slice_pin disconnect
+  $slice_pin connect $tap_net
+
+  if {![dict exists $band_sinks $index]} {
+    utl::error FLW 964 "no band registers in the column of u_slice$index"
+  }
+  set column_y   [expr {$::tap_y - [$::trunk_master getHeight]}]
+  set column_net [trunk_buffer clk_column_root_$index $tap_net $x $column_y clk_column_$index]
+  foreach iterm [dict get $band_sinks $index] {
+    $iterm disconnect
+    $iterm connect $column_net
+  }
+  utl::info FLW 963 [format "tap %d at x %.2f um: slice clock pin and %d band sinks" \
+    $index [expr {double($x) / $dbu}] [llength [dict get $band_sinks $index]]]
+}
+
+foreach iterm [$clk_net getITerms] {
+  if {[$iterm getInst] ne "NULL" && [[$iterm getInst] getName] ne "clk_root"} {
+    utl::error FLW 965 "clk still drives [[$iterm getInst] getName]"
   }
 }
-if {$slice_sinks != 8} {
-  utl::error FLW 962 "clk reaches $slice_sinks slice clock pins, expected 8"
-}
-
-foreach {name net offset} [list clk_slice_root $slice_net -1 clk_band_root $band_net 1] {
-  set inst [odb::dbInst_create $block $root_master $name]
-  [$inst findITerm A] connect $clk_net
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {$x + $offset * [$root_master getWidth]}] $y
-  $inst setPlacementStatus PLACED
-}
-
-utl::info FLW 963 "clk split: 8 slice clock pins on clk_slices, $band_sinks band sinks on clk_band"
+utl::info FLW 966 "clk trunk: $::trunk_count trunk buffers, 8 taps"

@@ -69,15 +69,56 @@ proc slice_insertion {corner} {
   return [lindex $fields 1]
 }
 
+# Clock pins of the band registers by slice column: each register goes to
+# the column whose root net its tree climbs to
+proc column_sinks {} {
+  set columns [lrepeat 8 {}]
+  foreach pin [clock_sinks clk band] {
+    set net [[pin_iterm $pin] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      if {[regexp {^clk_column_([0-7])$} [$net getName] -> column]} {
+        lset columns $column [concat [lindex $columns $column] [list $pin]]
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set input "NULL"
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input $iterm
+          break
+        }
+      }
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  for {set column 0} {$column < 8} {incr column} {
+    if {![llength [lindex $columns $column]]} {
+      utl::error FLW 975 "no band clock pins under clk_column_$column"
+    }
+  }
+  return $columns
+}
+
+proc pin_iterm {pin} {
+  return [sta::sta_to_db_pin $pin]
+}
+
 # Band skew: band registers against slice pins plus insertion delay, for
-# the slices' mean and for the worst single slice
+# the row's mean and for the worst single column
 proc report_band_skew {title} {
   set slices [clock_sinks clk slices]
   set band   [clock_sinks clk band]
   set axi    [clock_sinks aclk band]
+  set columns [column_sinks]
   utl::report "Band clock skew, $title (ps)"
   utl::report [format "%-6s %9s %9s %9s %9s %11s %9s %9s" \
-    corner slice_pin insertion band band_skew worst_slice aclk aclk_skew]
+    corner slice_pin insertion band band_skew worst_column aclk aclk_skew]
   set worst 0.0
   foreach corner {slow fast} {
     set pin_mean  [mean_arrival $slices $corner]
@@ -87,8 +128,9 @@ proc report_band_skew {title} {
     set skew      [expr {$band_mean - $pin_mean - $delay}]
     set axi_skew  [expr {$axi_mean - $band_mean}]
     set single    0.0
-    foreach pin $slices {
-      set error [expr {$band_mean - [clock_arrival $pin $corner] - $delay}]
+    for {set column 0} {$column < 8} {incr column} {
+      set pin [get_pins u_slice$column/clk]
+      set error [expr {[mean_arrival [lindex $columns $column] $corner] - [clock_arrival $pin $corner] - $delay}]
       if {abs($error) > abs($single)} {
         set single $error
       }

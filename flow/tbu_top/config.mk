@@ -105,28 +105,33 @@ export SCAN_BUFFER            = BUFx2_ASAP7_75t_R A Y
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The slice clock pins and the band registers get their own roots and
-# trees. Delay stages then put the band registers one slice insertion delay
-# (from the slice's views) after each slice clock pin, and the aclk
-# registers level with the band registers.
-export PRE_CTS_TCL                = $(TOP_FLOW_DIR)/clock_roots.tcl
-export POST_CTS_TCL               = $(TOP_FLOW_DIR)/post_cts.tcl
-export TOP_INSERTION_DIR          = $(TOP_SLICE_ABSTRACT)
-export TOP_SDC                    = constraints/tbu_top.sdc
-export TOP_CLOCK_ROOT_CELL        = BUFx12f_ASAP7_75t_R
+# A balanced trunk of BUFx12f along the south side of the slice row ends
+# in one tap under each slice clock pin. Each tap also drives the root of
+# its column's band registers, whose tree the tree builder builds. Delay
+# stages in front of each column root then put the band registers one slice
+# insertion delay (from the slice's views) after the slice clock pin, and
+# the aclk registers level with the band registers.
+export PRE_CTS_TCL                 = $(TOP_FLOW_DIR)/clock_roots.tcl
+export POST_CTS_TCL                = $(TOP_FLOW_DIR)/post_cts.tcl
+export TOP_INSERTION_DIR           = $(TOP_SLICE_ABSTRACT)
+export TOP_SDC                     = constraints/tbu_top.sdc
+export TOP_CLOCK_ROOT_CELL         = BUFx12f_ASAP7_75t_R
+export TOP_CLOCK_TAP_OFFSET_UM     = 3.0
+export TOP_CLOCK_TRUNK_SEGMENT_UM  = 120
 
-# The delay stages are HB4 delay cells for the bulk and BUFx2 for the last
-# steps. They are SLVT, whose delay changes least from SS to FF (1.9 times
-# against 2.1 in RVT), because the trees they are matched to are partly
-# wire delay. DONT_USE_CELLS bars every *xp* cell, HB4xp67 among them, to
-# keep repair off them, so the chains name it directly.
-export TOP_CLOCK_DELAY_CELLS      = HB4xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
-export TOP_CLOCK_DELAY_STAGES_MAX = 40
+# The stages are SLVT BUFx2, whose delay changes 1.9 times from SS to FF,
+# nearest of the allowed buffers to the slice's own 1.67 times. The
+# platform's HB delay cells are on its do-not-use list. A stage adds about
+# 10 ps at SS, and the aclk tree, with 88 sinks, needs over 400 ps to
+# reach the band registers.
+export TOP_CLOCK_DELAY_CELL        = BUFx2_ASAP7_75t_SL
+export TOP_CLOCK_DELAY_STAGES_MAX  = 64
 
 # The slice Liberty's clock tree path comes from its own view and must not
-# steer the top's tree, so macro insertion delay is off.
+# steer the top's tree, so macro insertion delay is off. Only the column
+# nets and aclk get trees, so the trunk is left as built.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-                  -clk_nets {clk_slices clk_band aclk}
+                  -clk_nets {clk_column_0 clk_column_1 clk_column_2 clk_column_3 clk_column_4 clk_column_5 clk_column_6 clk_column_7 aclk}
 
 # Timing is repaired in POST_CTS_TCL, once the band delay is in and the port
 # budgets follow the built tree.

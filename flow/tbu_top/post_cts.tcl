@@ -9,20 +9,34 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc pin_iterm {pin} {
-  set name [get_full_name $pin]
-  set split [string last / $name]
-  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
-  return [$inst findITerm [string range $name [expr {$split + 1}] end]]
-}
-
+# A stage is made in the database and placed on its loads, for detailed
+# placement to legalize. The wires are estimated again after every change,
+# because the driving net keeps its old estimate until then. Without that,
+# a stage in front of a column root read 44 ps early.
 proc add_delay_stage {load_pins cell name} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set box [[pin_iterm [lindex $load_pins 0]] getBBox]
-  set x   [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y   [expr {([$box yMin] + [$box yMax]) / 2}]
-  insert_buffer -buffer_cell $cell -load_pins $load_pins -buffer_name $name -net_name ${name}_net \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 984 "no master $cell for the clock delay stages"
+  }
+  set loads {}
+  foreach pin $load_pins {
+    lappend loads [pin_iterm $pin]
+  }
+  set input_net [[lindex $loads 0] getNet]
+  set stage     [odb::dbInst_create $block $master $name]
+  set net       [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$stage findITerm A] connect $input_net
+  [$stage findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set box [[lindex $loads 0] getBBox]
+  $stage setLocation [$box xMin] [$box yMin]
+  $stage setPlacementStatus PLACED
+  estimate_parasitics -placement
 }
 
 # The stage just put in front of the load pins is taken out by hand, since
@@ -65,87 +79,64 @@ proc arrival_error {pins targets} {
   return [list $worst {*}$errors]
 }
 
-# Stages go in front of the root, coarse cells first and then fine ones.
-# Each new stage is put at the head of the chain, so that most stages drive
-# one stage input. One stage of a cell is measured, part of the count that
-# its delay asks for is put in at once, and the rest one at a time with a
-# measurement after each. Coarse stages stop short of the targets, and fine
-# ones stop when the worst error of the two corners no longer falls.
+# Stages go in one at a time at the head of the chain, each measured, and
+# the last one comes out again if it did not lower the worst error of the
+# two corners. A first trial of several stages at once from the first
+# stage's delay overshot by 25 to 50 ps.
 proc delay_to_targets {sinks root_pins targets prefix} {
   lassign [arrival_error $sinks $targets] worst slow_error fast_error
+  set cell  $::env(TOP_CLOCK_DELAY_CELL)
   set head  $root_pins
-  set total 0
-  set cells $::env(TOP_CLOCK_DELAY_CELLS)
-  foreach cell $cells {
-    set fine  [expr {$cell eq [lindex $cells end]}]
-    set count 0
-    set slow_step 0.0
-    set fast_step 0.0
-    while {($slow_error < 0 && $fast_error < 0) || ($fine && ($slow_error < 0 || $fast_error < 0))} {
-      if {$total >= $::env(TOP_CLOCK_DELAY_STAGES_MAX)} {
-        utl::error FLW 981 "$prefix needs more than $total delay stages"
-      }
-      set bulk 1
-      if {$count == 1 && $slow_step > 0 && $fast_step > 0} {
-        set bulk [expr {max(1, int(0.6 * min(-$slow_error / $slow_step, -$fast_error / $fast_step)))}]
-      }
-      set previous [list $head $worst $slow_error $fast_error]
-      for {set index 0} {$index < $bulk} {incr index} {
-        add_delay_stage $head $cell ${prefix}_$total
-        set head [get_pins [[stage_driving $head] getName]/A]
-        incr total
-        incr count
-      }
-      lassign [arrival_error $sinks $targets] worst slow_next fast_next
-      if {$count == $bulk} {
-        set slow_step [expr {($slow_next - $slow_error) / $bulk}]
-        set fast_step [expr {($fast_next - $fast_error) / $bulk}]
-      }
-      set slow_error $slow_next
-      set fast_error $fast_next
-      set overshoot [expr {$slow_error > 0 || $fast_error > 0}]
-      if {$bulk == 1 && (($fine && abs($worst) >= abs([lindex $previous 1])) || (!$fine && $overshoot))} {
-        remove_delay_stage [lindex $previous 0]
-        set head [lindex $previous 0]
-        incr total -1
-        incr count -1
-        lassign [lrange $previous 1 end] worst slow_error fast_error
-        break
-      }
+  set count 0
+  while {$slow_error < 0 || $fast_error < 0} {
+    if {$count >= $::env(TOP_CLOCK_DELAY_STAGES_MAX)} {
+      utl::error FLW 981 "$prefix needs more than $count delay stages"
     }
-    utl::info FLW 982 [format "%s: %d stages of %s, error %.1f ps at slow, %.1f ps at fast" \
-      $prefix $count $cell $slow_error $fast_error]
+    add_delay_stage $head $cell ${prefix}_$count
+    set previous $head
+    set head [get_pins ${prefix}_$count/A]
+    incr count
+    lassign [arrival_error $sinks $targets] next slow_next fast_next
+    if {abs($next) >= abs($worst)} {
+      remove_delay_stage $previous
+      incr count -1
+      break
+    }
+    lassign [list $next $slow_next $fast_next] worst slow_error fast_error
   }
+  utl::info FLW 982 [format "%s: %d stages of %s, error %.1f ps at slow, %.1f ps at fast" \
+    $prefix $count $cell $slow_error $fast_error]
 }
 
 # ----------------------------------------------------------------------------
 # Band registers after the slices' boundary registers
 # ----------------------------------------------------------------------------
 
-# The band registers must be clocked with the slices' boundary registers,
-# which sit one slice insertion delay after the slice clock pins. The band
-# root is delayed to the latest slice, and each slice pin then gets stages
-# of its own up to the band registers' mean less the insertion delay.
-set slices [clock_sinks clk slices]
-set band   [clock_sinks clk band]
+# Each column's band registers must be clocked with its slice's boundary
+# registers, which sit one slice insertion delay after the slice clock pin.
+# Both hang from the same tap. Where the column's tree is the shorter, the
+# stages go in front of the column root, and where it is the longer (the
+# resolve collector's columns), in front of the slice clock pin.
 update_arrivals
-set targets {}
-foreach corner {slow fast} {
-  set latest 0.0
-  foreach pin $slices {
-    set latest [expr {max($latest, [clock_arrival $pin $corner])}]
+set columns [column_sinks]
+for {set column 0} {$column < 8} {incr column} {
+  update_arrivals
+  set slice_pin [get_pins u_slice$column/clk]
+  set sinks     [lindex $columns $column]
+  set targets {}
+  foreach corner {slow fast} {
+    dict set targets $corner [expr {[clock_arrival $slice_pin $corner] + [slice_insertion $corner]}]
   }
-  dict set targets $corner [expr {$latest + [slice_insertion $corner]}]
-}
-delay_to_targets $band [get_pins clk_band_root/A] $targets clk_band_delay
-
-set targets {}
-foreach corner {slow fast} {
-  dict set targets $corner [expr {[mean_arrival $band $corner] - [slice_insertion $corner]}]
-}
-foreach pin $slices {
-  set name [get_full_name [get_cells -of_objects $pin]]
-  delay_to_targets [list $pin] [list $pin] $targets ${name}_clock_delay
+  lassign [arrival_error $sinks $targets] worst slow_error fast_error
+  if {$slow_error > 0 && $fast_error > 0} {
+    set targets {}
+    foreach corner {slow fast} {
+      dict set targets $corner [expr {[mean_arrival $sinks $corner] - [slice_insertion $corner]}]
+    }
+    delay_to_targets [list $slice_pin] [list $slice_pin] $targets u_slice${column}_clock_delay
+  } else {
+    delay_to_targets $sinks [get_pins clk_column_root_$column/A] $targets clk_column_delay_$column
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -162,7 +153,7 @@ foreach iterm [[[$block findBTerm aclk] getNet] getITerms] {
 }
 set targets {}
 foreach corner {slow fast} {
-  dict set targets $corner [mean_arrival $band $corner]
+  dict set targets $corner [mean_arrival [clock_sinks clk band] $corner]
 }
 delay_to_targets [clock_sinks aclk band] $axi_root_pins $targets aclk_delay
 
