@@ -45,6 +45,46 @@ for {set index 0} {$index < 8} {incr index} {
 set ::tap_y   [expr {$row_bottom - round($::env(TOP_CLOCK_TAP_OFFSET_UM) * $dbu)}]
 set ::segment [expr {round($::env(TOP_CLOCK_TRUNK_SEGMENT_UM) * $dbu)}]
 
+# The trunk cells are put on a legal site of the row at or below y and
+# fixed, so that neither the tree builder nor detailed placement moves them.
+# Left PLACED, every column root ended up in the north band, over 100 um
+# from its tap, and the columns' latency rose by up to 130 ps. A cell goes
+# one row lower where an earlier trunk cell already stands.
+set ::trunk_boxes {}
+proc place_trunk_cell {inst x y} {
+  set block  [ord::get_db_block]
+  set master [$inst getMaster]
+  set width  [$master getWidth]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $y && [$box xMin] <= $x && $x < [$box xMax]} {
+      lappend rows [list [$box yMin] $row]
+    }
+  }
+  foreach entry [lsort -integer -decreasing -index 0 $rows] {
+    lassign $entry row_y row
+    set site    [[$row getSite] getWidth]
+    set origin  [lindex [$row getOrigin] 0]
+    set site_x  [expr {$origin + (($x - $width / 2 - $origin) / $site) * $site}]
+    set free 1
+    foreach box $::trunk_boxes {
+      lassign $box x0 y0 x1
+      if {$y0 == $row_y && $site_x < $x1 && $x0 < $site_x + $width} {
+        set free 0
+      }
+    }
+    if {$free} {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $site_x $row_y
+      $inst setPlacementStatus FIRM
+      lappend ::trunk_boxes [list $site_x $row_y [expr {$site_x + $width}]]
+      return
+    }
+  }
+  utl::error FLW 967 "no row for [$inst getName] at or below y [expr {double($y) / [$block getDbUnitsPerMicron]}] um"
+}
+
 proc trunk_buffer {name input_net x y {net_name ""}} {
   if {$net_name eq ""} {
     set net_name ${name}_net
@@ -55,8 +95,7 @@ proc trunk_buffer {name input_net x y {net_name ""}} {
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
-  $inst setLocation [expr {$x - [$::trunk_master getWidth] / 2}] $y
-  $inst setPlacementStatus PLACED
+  place_trunk_cell $inst $x $y
   return $net
 }
 

@@ -79,10 +79,10 @@ proc arrival_error {pins targets} {
   return [list $worst {*}$errors]
 }
 
-# Stages go in one at a time at the head of the chain, each measured, and
-# the last one comes out again if it did not lower the worst error of the
-# two corners. A first trial of several stages at once from the first
-# stage's delay overshot by 25 to 50 ps.
+# Stages go in one at a time at the head of the chain, each measured.
+# While both corners are early a stage always stays, since the first one
+# can add less than it takes off the tap by its smaller input. After that
+# a stage stays only if it lowers the worst error of the two corners.
 proc delay_to_targets {sinks root_pins targets prefix} {
   lassign [arrival_error $sinks $targets] worst slow_error fast_error
   set cell  $::env(TOP_CLOCK_DELAY_CELL)
@@ -97,7 +97,8 @@ proc delay_to_targets {sinks root_pins targets prefix} {
     set head [get_pins ${prefix}_$count/A]
     incr count
     lassign [arrival_error $sinks $targets] next slow_next fast_next
-    if {abs($next) >= abs($worst)} {
+    set both_early [expr {$slow_error < 0 && $fast_error < 0}]
+    if {!$both_early && abs($next) >= abs($worst)} {
       remove_delay_stage $previous
       incr count -1
       break
@@ -112,31 +113,35 @@ proc delay_to_targets {sinks root_pins targets prefix} {
 # Band registers after the slices' boundary registers
 # ----------------------------------------------------------------------------
 
-# Each column's band registers must be clocked with its slice's boundary
-# registers, which sit one slice insertion delay after the slice clock pin.
-# Both hang from the same tap. Where the column's tree is the shorter, the
-# stages go in front of the column root, and where it is the longer (the
-# resolve collector's columns), in front of the slice clock pin.
+# The band registers must be clocked with the slices' boundary registers,
+# which sit one slice insertion delay after the slice clock pin. Every band
+# column and every slice boundary is brought to one target, the latest of
+# them, so that paths between columns see no skew either. A column's stages
+# go in front of its root and a slice's in front of its clock pin, below
+# the tap that both share.
 update_arrivals
 set columns [column_sinks]
+set targets {}
+foreach corner {slow fast} {
+  set latest 0.0
+  for {set column 0} {$column < 8} {incr column} {
+    set band  [mean_arrival [lindex $columns $column] $corner]
+    set slice [expr {[clock_arrival [get_pins u_slice$column/clk] $corner] + [slice_insertion $corner]}]
+    set latest [expr {max($latest, $band, $slice)}]
+  }
+  dict set targets $corner $latest
+}
+set pin_targets {}
+foreach corner {slow fast} {
+  dict set pin_targets $corner [expr {[dict get $targets $corner] - [slice_insertion $corner]}]
+}
+utl::info FLW 985 [format "band and slice boundary target %.1f ps at slow, %.1f ps at fast" \
+  [dict get $targets slow] [dict get $targets fast]]
+
 for {set column 0} {$column < 8} {incr column} {
-  update_arrivals
+  delay_to_targets [lindex $columns $column] [get_pins clk_column_root_$column/A] $targets clk_column_delay_$column
   set slice_pin [get_pins u_slice$column/clk]
-  set sinks     [lindex $columns $column]
-  set targets {}
-  foreach corner {slow fast} {
-    dict set targets $corner [expr {[clock_arrival $slice_pin $corner] + [slice_insertion $corner]}]
-  }
-  lassign [arrival_error $sinks $targets] worst slow_error fast_error
-  if {$slow_error > 0 && $fast_error > 0} {
-    set targets {}
-    foreach corner {slow fast} {
-      dict set targets $corner [expr {[mean_arrival $sinks $corner] - [slice_insertion $corner]}]
-    }
-    delay_to_targets [list $slice_pin] [list $slice_pin] $targets u_slice${column}_clock_delay
-  } else {
-    delay_to_targets $sinks [get_pins clk_column_root_$column/A] $targets clk_column_delay_$column
-  }
+  delay_to_targets [list $slice_pin] [list $slice_pin] $pin_targets u_slice${column}_clock_delay
 }
 
 # ----------------------------------------------------------------------------
