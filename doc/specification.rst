@@ -614,6 +614,34 @@ that the slice's views measure at each corner. The band branches are delayed
 by that measured insertion delay, so that the match holds at every corner.
 ``aclk`` has a small tree at the west end.
 
+The trunk is a binary tree of ``BUFx12f`` cells along the south side of the
+slice row, with repeaters at most 120 um apart, so that every branch sees the
+same wire and the same cells. It ends in one tap 3 um under each slice clock
+pin. The tap drives the slice clock pin and the roots of its column, which
+is the set of band registers whose centre lies nearer that slice's clock pin
+than any other. Each column has a south root under the tap and a north root
+just above the slice row, one for the registers on each side of the row. The
+tree builder builds only these column trees and the ``aclk`` tree. Because a
+slice and its column share every buffer down to the tap, the 5% OCV derate
+acts only on the column tree and on the slice's own insertion delay. The trunk
+cells are fixed on row sites, since the tree builder and detailed placement
+otherwise move the column roots away from their taps.
+
+A single tree for both sides of a column puts its branch points over the
+slice, where no cell can stand, and its clock nets must then cross the slice
+row. Their double-spacing rule does not fit the reserved M6 tracks, so global
+routing takes them round the row. In run T14 this gave a column tree 130 ps of
+spread after the tree was built and over 400 ps after global routing.
+
+After the trees are built, every column group's band registers and every
+slice's boundary registers are brought to one common latency, the latest among them
+at each corner. SLVT ``BUFx2`` delay stages go in front of a column root or
+a slice clock pin, each measured at SS and FF, until the worse of the two
+corners stops improving. The ``aclk`` root gets stages in the same
+way up to the mean latency of the band registers. A delay stage changes 1.9
+times from SS to FF and the slice's insertion delay 1.67 times, so an exact
+match at both corners is not possible, and the stages split the error.
+
 The routed slice of run S9 measures these insertion delays from its clock
 pin to its 947 boundary registers, with its extracted SPEF:
 

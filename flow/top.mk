@@ -162,11 +162,15 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
+# Detailed routing takes most of the top's run time and runs on more
+# threads than the other stages. Its result depends on the thread count.
+TOP_ROUTE_THREADS = 8
+
 $(TOP_STAMPS)/route.sha256: $(TOP_RESULTS)/5_1_grt.odb FORCE
 	$(call top_stamp,$(TOP_ROUTE_INPUTS),Finishing)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-route: $(TOP_RESULTS)/5_route.odb
 

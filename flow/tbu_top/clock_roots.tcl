@@ -30,6 +30,7 @@ set core     [$block getCoreArea]
 
 set taps {}
 set row_bottom {}
+set row_top {}
 for {set index 0} {$index < 8} {incr index} {
   set slice [$block findInst u_slice$index]
   if {$slice eq "NULL"} {
@@ -41,9 +42,13 @@ for {set index 0} {$index < 8} {incr index} {
   if {$row_bottom eq "" || [$slice_box yMin] < $row_bottom} {
     set row_bottom [$slice_box yMin]
   }
+  if {$row_top eq "" || [$slice_box yMax] > $row_top} {
+    set row_top [$slice_box yMax]
+  }
 }
 set ::tap_y   [expr {$row_bottom - round($::env(TOP_CLOCK_TAP_OFFSET_UM) * $dbu)}]
 set ::segment [expr {round($::env(TOP_CLOCK_TRUNK_SEGMENT_UM) * $dbu)}]
+set north_y   [expr {$row_top + round(($::env(TOP_CLOCK_TAP_OFFSET_UM) + 1.0) * $dbu)}]
 
 # The trunk cells are put on a legal site of the row at or below y and
 # fixed, so that neither the tree builder nor detailed placement moves them.
@@ -128,7 +133,10 @@ proc trunk_branch {input_net from_x taps} {
 
 # A band register belongs to the slice whose column holds its centre. The
 # columns meet midway between the clock pins, and the row's ends belong to
-# slices 0 and 7.
+# slices 0 and 7. Each column has a north and a south group, on either side
+# of the slice row. One tree over both groups put its branch points over the
+# slice, where no cell can stand, and its registers spread over 130 ps.
+set slice_middle [expr {($row_bottom + $row_top) / 2}]
 set band_sinks {}
 foreach iterm [$clk_net getITerms] {
   if {![$iterm isInputSignal]} {
@@ -146,7 +154,8 @@ foreach iterm [$clk_net getITerms] {
       set column $index
     }
   }
-  dict lappend band_sinks $column $iterm
+  set side [expr {[$box yMin] > $slice_middle ? "north" : "south"}]
+  dict lappend band_sinks ${column}_$side $iterm
 }
 
 # ----------------------------------------------------------------------------
@@ -163,8 +172,10 @@ trunk_branch $root_net $root_x $taps
 # Taps: slice clock pin and column root
 # ----------------------------------------------------------------------------
 
-# The column root is the point where the delay stages for the slice's
-# insertion delay go in after the tree is built.
+# The column roots are the points where the delay stages for the slice's
+# insertion delay go in after the tree is built. The south root stands under
+# the tap and the north root just above the slice row, so that each group's
+# tree starts inside its own band.
 foreach tap $taps {
   lassign $tap index x
   set tap_net [$block findNet clk_tap_${index}_net]
@@ -172,17 +183,21 @@ foreach tap $taps {
   $slice_pin disconnect
   $slice_pin connect $tap_net
 
-  if {![dict exists $band_sinks $index]} {
-    utl::error FLW 964 "no band registers in the column of u_slice$index"
+  foreach side {south north} root_y [list [expr {$::tap_y - [$::trunk_master getHeight]}] $north_y] {
+    set group ${index}_$side
+    if {![dict exists $band_sinks $group]} {
+      dict set band_sinks $group {}
+      continue
+    }
+    set column_net [trunk_buffer clk_column_root_$group $tap_net $x $root_y clk_column_$group]
+    foreach iterm [dict get $band_sinks $group] {
+      $iterm disconnect
+      $iterm connect $column_net
+    }
   }
-  set column_y   [expr {$::tap_y - [$::trunk_master getHeight]}]
-  set column_net [trunk_buffer clk_column_root_$index $tap_net $x $column_y clk_column_$index]
-  foreach iterm [dict get $band_sinks $index] {
-    $iterm disconnect
-    $iterm connect $column_net
-  }
-  utl::info FLW 963 [format "tap %d at x %.2f um: slice clock pin and %d band sinks" \
-    $index [expr {double($x) / $dbu}] [llength [dict get $band_sinks $index]]]
+  utl::info FLW 963 [format "tap %d at x %.2f um: slice clock pin, %d south and %d north band sinks" \
+    $index [expr {double($x) / $dbu}] [llength [dict get $band_sinks ${index}_south]] \
+    [llength [dict get $band_sinks ${index}_north]]]
 }
 
 foreach iterm [$clk_net getITerms] {
@@ -191,3 +206,13 @@ foreach iterm [$clk_net getITerms] {
   }
 }
 utl::info FLW 966 "clk trunk: $::trunk_count trunk buffers, 8 taps"
+
+# The tree builder builds only the column trees and aclk.
+set tree_nets {}
+dict for {group sinks} $band_sinks {
+  if {[llength $sinks]} {
+    lappend tree_nets clk_column_$group
+  }
+}
+lappend tree_nets aclk
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_nets}"

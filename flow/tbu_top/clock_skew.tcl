@@ -69,15 +69,15 @@ proc slice_insertion {corner} {
   return [lindex $fields 1]
 }
 
-# Clock pins of the band registers by slice column: each register goes to
-# the column whose root net its tree climbs to
+# Clock pins of the band registers by column group (0_south to 7_north):
+# each register goes to the group whose root net its tree climbs to
 proc column_sinks {} {
-  set columns [lrepeat 8 {}]
+  set groups {}
   foreach pin [clock_sinks clk band] {
     set net [[pin_iterm $pin] getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-      if {[regexp {^clk_column_([0-7])$} [$net getName] -> column]} {
-        lset columns $column [concat [lindex $columns $column] [list $pin]]
+      if {[regexp {^clk_column_([0-7]_(north|south))$} [$net getName] -> group]} {
+        dict lappend groups $group $pin
         break
       }
       set driver [$net getFirstOutput]
@@ -97,12 +97,16 @@ proc column_sinks {} {
       set net [$input getNet]
     }
   }
+  set block [ord::get_db_block]
   for {set column 0} {$column < 8} {incr column} {
-    if {![llength [lindex $columns $column]]} {
-      utl::error FLW 975 "no band clock pins under clk_column_$column"
+    foreach side {south north} {
+      set group ${column}_$side
+      if {[$block findNet clk_column_$group] ne "NULL" && ![dict exists $groups $group]} {
+        utl::error FLW 975 "no band clock pins under clk_column_$group"
+      }
     }
   }
-  return $columns
+  return $groups
 }
 
 proc pin_iterm {pin} {
@@ -110,7 +114,7 @@ proc pin_iterm {pin} {
 }
 
 # Band skew: band registers against slice pins plus insertion delay, for
-# the row's mean and for the worst single column
+# the row's mean and for the worst single column group
 proc report_band_skew {title} {
   set slices [clock_sinks clk slices]
   set band   [clock_sinks clk band]
@@ -118,7 +122,7 @@ proc report_band_skew {title} {
   set columns [column_sinks]
   utl::report "Band clock skew, $title (ps)"
   utl::report [format "%-6s %9s %9s %9s %9s %11s %9s %9s" \
-    corner slice_pin insertion band band_skew worst_column aclk aclk_skew]
+    corner slice_pin insertion band band_skew worst_group aclk aclk_skew]
   set worst 0.0
   foreach corner {slow fast} {
     set pin_mean  [mean_arrival $slices $corner]
@@ -128,9 +132,9 @@ proc report_band_skew {title} {
     set skew      [expr {$band_mean - $pin_mean - $delay}]
     set axi_skew  [expr {$axi_mean - $band_mean}]
     set single    0.0
-    for {set column 0} {$column < 8} {incr column} {
-      set pin [get_pins u_slice$column/clk]
-      set error [expr {[mean_arrival [lindex $columns $column] $corner] - [clock_arrival $pin $corner] - $delay}]
+    dict for {group pins} $columns {
+      set pin [get_pins u_slice[string index $group 0]/clk]
+      set error [expr {[mean_arrival $pins $corner] - [clock_arrival $pin $corner] - $delay}]
       if {abs($error) > abs($single)} {
         set single $error
       }

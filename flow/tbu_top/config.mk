@@ -106,8 +106,9 @@ export SCAN_BUFFER            = BUFx2_ASAP7_75t_R A Y
 # ----------------------------------------------------------------------------
 
 # A balanced trunk of BUFx12f along the south side of the slice row ends
-# in one tap under each slice clock pin. Each tap also drives the root of
-# its column's band registers, whose tree the tree builder builds. Delay
+# in one tap under each slice clock pin. Each tap also drives the roots of
+# its column's band registers north and south of the row, whose trees the
+# tree builder builds. Delay
 # stages in front of each column root then put the band registers one slice
 # insertion delay (from the slice's views) after the slice clock pin, and
 # the aclk registers level with the band registers.
@@ -128,10 +129,10 @@ export TOP_CLOCK_DELAY_CELL        = BUFx2_ASAP7_75t_SL
 export TOP_CLOCK_DELAY_STAGES_MAX  = 64
 
 # The slice Liberty's clock tree path comes from its own view and must not
-# steer the top's tree, so macro insertion delay is off. Only the column
-# nets and aclk get trees, so the trunk is left as built.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-                  -clk_nets {clk_column_0 clk_column_1 clk_column_2 clk_column_3 clk_column_4 clk_column_5 clk_column_6 clk_column_7 aclk}
+# steer the top's tree, so macro insertion delay is off. PRE_CTS_TCL adds
+# -clk_nets with the column nets that it made and aclk, so the trunk is left
+# as built.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 
 # Timing is repaired in POST_CTS_TCL, once the band delay is in and the port
 # budgets follow the built tree.

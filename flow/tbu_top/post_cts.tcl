@@ -10,9 +10,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # A stage is made in the database and placed on its loads, for detailed
-# placement to legalize. The wires are estimated again after every change,
-# because the driving net keeps its old estimate until then. Without that,
-# a stage in front of a column root read 44 ps early.
+# placement to legalize. The wires must be estimated again before the next
+# measurement, because the driving net keeps its old estimate until then.
+# Without that, a stage in front of a column root read 44 ps early.
 proc add_delay_stage {load_pins cell name} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -36,7 +36,6 @@ proc add_delay_stage {load_pins cell name} {
   set box [[lindex $loads 0] getBBox]
   $stage setLocation [$box xMin] [$box yMin]
   $stage setPlacementStatus PLACED
-  estimate_parasitics -placement
 }
 
 # The stage just put in front of the load pins is taken out by hand, since
@@ -79,26 +78,43 @@ proc arrival_error {pins targets} {
   return [list $worst {*}$errors]
 }
 
-# Stages go in one at a time at the head of the chain, each measured.
-# While both corners are early a stage always stays, since the first one
-# can add less than it takes off the tap by its smaller input. After that
-# a stage stays only if it lowers the worst error of the two corners.
+# Stages go in at the head of the chain. The first one can add less than
+# it takes off the tap by its smaller input, so the second one gives the
+# delay of a stage. While both corners are early, part of the count that
+# this delay asks for goes in at once. A stage that leaves both corners
+# early stays. One that makes either corner late stays only if it lowers
+# the worst error of the two, since a single stage in front of a slice clock
+# pin can overshoot by 30 ps.
 proc delay_to_targets {sinks root_pins targets prefix} {
   lassign [arrival_error $sinks $targets] worst slow_error fast_error
   set cell  $::env(TOP_CLOCK_DELAY_CELL)
   set head  $root_pins
   set count 0
+  set slow_step 0.0
+  set fast_step 0.0
   while {$slow_error < 0 || $fast_error < 0} {
-    if {$count >= $::env(TOP_CLOCK_DELAY_STAGES_MAX)} {
+    set both_early [expr {$slow_error < 0 && $fast_error < 0}]
+    set bulk 1
+    if {$both_early && $slow_step > 0 && $fast_step > 0} {
+      set bulk [expr {max(1, int(0.7 * min(-$slow_error / $slow_step, -$fast_error / $fast_step)))}]
+    }
+    if {$count + $bulk > $::env(TOP_CLOCK_DELAY_STAGES_MAX)} {
       utl::error FLW 981 "$prefix needs more than $count delay stages"
     }
-    add_delay_stage $head $cell ${prefix}_$count
-    set previous $head
-    set head [get_pins ${prefix}_$count/A]
-    incr count
+    for {set index 0} {$index < $bulk} {incr index} {
+      add_delay_stage $head $cell ${prefix}_$count
+      set previous $head
+      set head [get_pins ${prefix}_$count/A]
+      incr count
+    }
+    estimate_parasitics -placement
     lassign [arrival_error $sinks $targets] next slow_next fast_next
-    set both_early [expr {$slow_error < 0 && $fast_error < 0}]
-    if {!$both_early && abs($next) >= abs($worst)} {
+    if {$count == 2} {
+      set slow_step [expr {$slow_next - $slow_error}]
+      set fast_step [expr {$fast_next - $fast_error}]
+    }
+    set still_early [expr {$slow_next < 0 && $fast_next < 0}]
+    if {!$still_early && abs($next) >= abs($worst)} {
       remove_delay_stage $previous
       incr count -1
       break
@@ -115,19 +131,21 @@ proc delay_to_targets {sinks root_pins targets prefix} {
 
 # The band registers must be clocked with the slices' boundary registers,
 # which sit one slice insertion delay after the slice clock pin. Every band
-# column and every slice boundary is brought to one target, the latest of
-# them, so that paths between columns see no skew either. A column's stages
+# group and every slice boundary is brought to one target, the latest of
+# them, so that paths between columns see no skew either. A group's stages
 # go in front of its root and a slice's in front of its clock pin, below
-# the tap that both share.
+# the tap that they share.
 update_arrivals
-set columns [column_sinks]
+set groups [column_sinks]
 set targets {}
 foreach corner {slow fast} {
   set latest 0.0
+  dict for {group pins} $groups {
+    set latest [expr {max($latest, [mean_arrival $pins $corner])}]
+  }
   for {set column 0} {$column < 8} {incr column} {
-    set band  [mean_arrival [lindex $columns $column] $corner]
     set slice [expr {[clock_arrival [get_pins u_slice$column/clk] $corner] + [slice_insertion $corner]}]
-    set latest [expr {max($latest, $band, $slice)}]
+    set latest [expr {max($latest, $slice)}]
   }
   dict set targets $corner $latest
 }
@@ -139,7 +157,13 @@ utl::info FLW 985 [format "band and slice boundary target %.1f ps at slow, %.1f 
   [dict get $targets slow] [dict get $targets fast]]
 
 for {set column 0} {$column < 8} {incr column} {
-  delay_to_targets [lindex $columns $column] [get_pins clk_column_root_$column/A] $targets clk_column_delay_$column
+  foreach side {south north} {
+    set group ${column}_$side
+    if {![dict exists $groups $group]} {
+      continue
+    }
+    delay_to_targets [dict get $groups $group] [get_pins clk_column_root_$group/A] $targets clk_column_delay_$group
+  }
   set slice_pin [get_pins u_slice$column/clk]
   delay_to_targets [list $slice_pin] [list $slice_pin] $pin_targets u_slice${column}_clock_delay
 }
