@@ -12,6 +12,8 @@ the slow views only). From the clock tree on, slack uses the propagated
 clock, and in routed runs the extracted SPEF, with hold the worst of SS and
 FF.
 Runs S3 and S4 came from scratch folders with one synthesis setting changed.
+Run C1 is ``make signoff`` from an empty build folder, and its figures are
+those of the slice's sign-off run.
 
 ===  =====  =================  ========  ========  =========  ========  ===  =========  =============
 run  level  stage reached      WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  die (um2)  record
@@ -31,5 +33,8 @@ T7   top    placement, repair  0.00      0.00      +13.8      n/a       n/a  149
 T11  top    clock tree         n/a       n/a       n/a        n/a       n/a  149,213    top_route_1
 T12  top    clock tree, fail   -97.6     n/a       -52.6      n/a       n/a  149,213    top_route_1
 T13  top    global route       -189.4    -102.5    n/a        0         n/a  149,213    top_route_1
+T14  top    global route, stop -257.3    -569.4    -242.8     0         n/a  149,213    top_route_2
+T15  top    global route       -137.6    -203.5    +0.11      0         n/a  149,213    top_route_2
+C1   slice  GDS, sign-off      +6.1      0.00      +6.1       0         0    11,310     release_1
 ===  =====  =================  ========  ========  =========  ========  ===  =========  =============
 

@@ -56,7 +56,7 @@ the slice, and the tree builder's branch points for them fell over the slice,
 where no cell can stand.
 
 At global routing (0 overflow, 13.8% of resources) setup read -488.6 ps
-before repair and -257.3 ps (TNS -80.7 ns) after it, and hold -242.8 ps over
+before repair and -257.3 ps (TNS -569.4 ns) after it, and hold -242.8 ps over
 4,226 endpoints. The worst hold path, read again on the same global routes
 in a session of its own, has a column clock net of 84 fF whose leaf buffer
 takes 274 ps::
@@ -105,3 +105,47 @@ stage time (min)       59         37
 The worst setup paths of T15 still run from ``resolve_ready`` into the
 resolve collector's 256 output data registers, under the 500 ps input
 budget of the resolve port.
+
+At global routing T15 ended with no overflow (13.45% of resources) and
+with every hold path met at FF (+0.11 ps, 4,057 hold buffers from the
+repair there). Setup at SS read -241.0 ps before repair, worst at the
+slices' ``scan_en`` pins, and -137.6 ps after it (TNS -203.5 ns), worst at
+the resolve collector's output data registers. With global-route
+parasitics the band registers moved later than the slices' boundary
+registers by about 60 ps::
+
+    Band clock skew, after global route (ps)
+    corner slice_pin insertion      band band_skew worst_group      aclk aclk_skew
+    slow       400.8     245.2     709.0      63.1        94.5     633.4     -75.6
+    fast       246.7     146.7     452.6      59.2        89.3     372.9     -79.7
+
+The delay stages were set on placement parasitics, with clock wires taken
+as M5. The column trees and the stage chains came out slower on their
+global routes than the trunk to the slice pins, which the stages cannot
+follow once they are in. A second balancing of the stages on global-route
+parasitics, before timing repair there, is the next change to the flow. It
+was not made in this pass.
+
+4  Detailed routing
+===================
+
+Detailed routing of T15 started on eight threads. Its first pass ended
+after 25 minutes with 12,440 violations, and the second pass was at 9,169
+when this record was written::
+
+    [INFO DRT-0199]   Number of violations = 12440.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 30% with 9169 violations.
+
+The run had not ended, so the top has no routed database, GDS, extracted
+timing or sign-off run from this pass, and the flat timing check has not
+run.
+
+5  Not checked
+==============
+
+T15's clock tree was judged on placement parasitics and its global route on
+the router's estimate. Neither has been extracted. The scan shift and
+four-state reset checks were not repeated on T15's netlist, whose chains
+are those of T14's placement. The ``aclk`` delay chain of 29 stages splits
+its corner error (+2.0 ps at SS, -8.0 ps at FF after the tree).

@@ -13,13 +13,15 @@ each) in one row under the top level `tbu_top`.
 The design is **not signed off**. The RTL is frozen, with the slice outline
 at 107.136 x 105.570 um (11,310 um2). The slice is routed to GDS, repaired
 by a scripted timing ECO, and its whole sign-off run gives `SIGNOFF PASS`
-(run S10). The top has its clock tree and a global route with no overflow,
-but setup at SS reads -189 ps there, so it has no detailed routing, GDS or
-whole sign-off run, and the flat timing run across both levels has not been
-made. `make signoff` has not yet run from a clean checkout.
-`signoff/pending` lists every open item with its figure.
+(run S10); a `make signoff` from an empty `build/` reproduced that slice and
+its `SIGNOFF PASS` with the same figures (run C1). The top's clock tree is
+now one trunk with a tap per slice (run T15), and the top reached global
+routing with no overflow, but setup at SS reads -138 ps there. It has no
+detailed routing, GDS or whole sign-off run yet, and the flat timing run
+across both levels has not been made. `signoff/pending` lists every open
+item with its figure.
 
-![Top after its clock tree](runs/tbu_top_cts.png)
+![Top at global routing, run T15](runs/tbu_top_cts.png)
 
 ## Targets and results
 
@@ -31,7 +33,7 @@ view with a 10% derate, so those figures are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 909 ps, setup and hold at SS and FF, both modes | func setup +6.1 ps SS, +89.8 ps TT, +134.0 ps FF; hold +24.5 ps SS, +6.1 ps FF; shift setup +9.10 ns SS | S10 sign-off (`SIGNOFF PASS`) |
-| core clock, top | 909 ps at each level and flat | after the clock tree WNS -97.6 ps, hold -52.6 ps (T12); at global route WNS -189.4 ps, TNS -102.5 ns (T13); not routed | T12, T13 |
+| core clock, top | 909 ps at each level and flat | after the clock tree WNS -43.3 ps, hold +10.1 ps; at global route WNS -137.6 ps, TNS -203.5 ns, hold +0.11 ps; not routed | T15 |
 | flat timing | 909 ps across both levels | not run (needs the routed top) | |
 | write throughput | 4 quad-attachment writes a cycle | 4.000 (both workload shapes) | bench `+test=workload`, `+test=workload_lighting` |
 | subpass read latency | at most 8 cycles | 6 cycles | bench `+test=subpass` |
@@ -45,9 +47,9 @@ view with a 10% derate, so those figures are estimates.
 | channels between slices | at most 12 um | 6.048 um, die 910.44 x 163.89 um | T7 |
 | reserved M6 tracks | every third track free in the slice | 0 of 699 slice M6 shapes on the 550 reserved tracks | S9 |
 | SLVT share | at most 35% of cells | slice 0%, top 0.2% placed | S9, T12 |
-| global routing, top | no overflow | 0 overflow, 13.5% of resources | T13 |
+| global routing, top | no overflow | 0 overflow, 13.45% of resources | T15 |
 | slice clock | SRAM clock pins balanced with their flops | -25.0 to +28.7 ps at SS, skew 19.3 ps, insertion 245.2 ps SS, 146.7 ps FF | S9 |
-| port register skew | top and slice registers within 30 ps | band +30.7 ps SS, +17.1 ps FF; worst slice 79.1 ps (after the tree, estimate) | T13 |
+| port register skew | top and slice registers within 30 ps | band +1.5 ps SS, +4.6 ps FF, worst column group 11.0 ps after the tree; +63.1 ps SS, worst group 94.5 ps on global routes (estimates) | T15 |
 | static IR drop | 3% per rail (1% slice, 2% top) | slice 0.376% (2.63 mV) fed at the top's stack positions; top not run | S10 sign-off |
 | DRC, LVS | clean | slice DRC 0, LVS pass; top not run | S10 sign-off |
 | coverage | 90% of lines and branches | top 99.83% and 99.65%, slice 99.64% and 99.28% | `make bench` in CI |
