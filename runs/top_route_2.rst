@@ -130,12 +130,12 @@ was not made in this pass.
 ===================
 
 Detailed routing of T15 started on eight threads. Its first pass ended
-after 25 minutes with 12,440 violations, and the second pass was at 9,169
+after 25 minutes with 12,440 violations, and the second pass was at 6,844
 when this record was written::
 
     [INFO DRT-0199]   Number of violations = 12440.
     [INFO DRT-0195] Start 1st optimization iteration.
-        Completing 30% with 9169 violations.
+        Completing 60% with 6844 violations.
 
 The run had not ended, so the top has no routed database, GDS, extracted
 timing or sign-off run from this pass, and the flat timing check has not
@@ -145,7 +145,13 @@ run.
 ==============
 
 T15's clock tree was judged on placement parasitics and its global route on
-the router's estimate. Neither has been extracted. The scan shift and
-four-state reset checks were not repeated on T15's netlist, whose chains
-are those of T14's placement. The ``aclk`` delay chain of 29 stages splits
-its corner error (+2.0 ps at SS, -8.0 ps at FF after the tree).
+the router's estimate. Neither has been extracted. The scan shift check
+(20 chains) and the four-state reset check pass on T15's netlist at global
+routing with the signed-off slice netlist (``make scan-shift
+reset-four-state`` with ``CHECK_TOP_NETLIST`` pointed at it)::
+
+    scan_shift: PASS, 20 chains
+    reset_four_state both: PASS
+
+The ``aclk`` delay chain of 29 stages splits its corner error (+2.0 ps at
+SS, -8.0 ps at FF after the tree).

@@ -54,8 +54,8 @@ view with a 10% derate, so those figures are estimates.
 | DRC, LVS | clean | slice DRC 0, LVS pass; top not run | S10 sign-off |
 | coverage | 90% of lines and branches | top 99.83% and 99.65%, slice 99.64% and 99.28% | `make bench` in CI |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20; slice 27 of 30 and 15 of 20 (survivors listed in the specification, section 12.1) | `make bench` in CI |
-| scan shift | every chain | 20 chains pass on the routed slice with the placed top | `make scan-shift`, S9 and T12 |
-| four-state reset | no control output unknown after each reset | pass on the routed slice with the placed top | `make reset-four-state`, S9 and T12 |
+| scan shift | every chain | 20 chains (slice 1,108 and 1,109 flops, top 1,928 to 1,929 and 86) pass on the signed-off slice with the top at global routing | `make scan-shift`, S10 and T15 |
+| four-state reset | no control output unknown after each reset | pass for each reset alone and both, on the signed-off slice with the top at global routing | `make reset-four-state`, S10 and T15 |
 
 ## Using the repository
 
