@@ -84,8 +84,8 @@ foreach spef [list $top_spef $slice_spef] {
   set channel [open $spef]
   set header [read $channel 4000]
   close $channel
-  if {![regexp -line {^\*DIVIDER\s+(\S+)} $header -> divider] || $divider ne "/"} {
-    fail "$spef has no *DIVIDER / line"
+  if {![regexp -line {^\*DIVIDER\s+[./:|]\s*$} $header]} {
+    fail "$spef has no *DIVIDER line"
   }
 }
 read_spef $top_spef

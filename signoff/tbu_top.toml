@@ -431,6 +431,22 @@ output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the registers answer OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0 (interface, section 7)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[1]", "s_axi_awaddr[0]", "s_axi_araddr[1]", "s_axi_araddr[0]",
+         "s_axi_wstrb[3]", "s_axi_wstrb[2]",
+         "s_axi_wdata[31]", "s_axi_wdata[30]", "s_axi_wdata[29]", "s_axi_wdata[28]",
+         "s_axi_wdata[27]", "s_axi_wdata[26]", "s_axi_wdata[25]", "s_axi_wdata[24]",
+         "s_axi_wdata[23]", "s_axi_wdata[22]", "s_axi_wdata[21]", "s_axi_wdata[20]",
+         "s_axi_wdata[19]", "s_axi_wdata[18]", "s_axi_wdata[17]", "s_axi_wdata[16]",
+         "s_axi_wdata[15]", "s_axi_wdata[11]", "s_axi_wdata[7]", "s_axi_wdata[3]"]
+reason = "accesses are word aligned, so address bits 1 and 0 are ignored, and the writable fields (FORMAT and RESOLVE) lie in bytes 0 and 1 at bits 0-2, 4-6, 8-10 and 12-14 (interface, section 7)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
