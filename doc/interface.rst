@@ -209,7 +209,9 @@ was accepted in the 64 cycles before the later of its ``tile_done`` transfer
 and the last-beat transfer of the tile before it, the tile's first
 ``resolve_valid`` rises at most 12 cycles after the latest of three events:
 that ``tile_done`` transfer, that last-beat transfer, and the tile's last
-subpass response at the pins. The RTL takes 9 cycles in every bench run.
+subpass response at the pins. The RTL took 9 cycles in every bench run before
+the collector's arrival register (specification, section 3.4) was added, which
+adds one.
 
 6  Resolve stream
 =================

@@ -348,10 +348,12 @@ different banks of the buffer in resolve.
 The slice's resolve latency is fixed at 3 cycles. The collector sends requests
 to four slices at a time and holds one credit for each beat between request
 and handshake. A request takes a credit, and the beat's handshake returns it
-in the next cycle. The round trip (request register, 3 cycles in the slice,
-output register and credit update) is 6 cycles, so 6 credits, a 5-entry FIFO
-and the output register keep the stream at one beat a cycle while
-``resolve_ready`` is high.
+in the next cycle. The slices' ``res_data_valid`` outputs are registered on
+arrival, and the FIFO takes the beat in the next cycle from ``res_data``, which
+a slice holds until its next read, at least two cycles later. The round trip
+(request register, 3 cycles in the slice, arrival register, output register
+and credit update) is 7 cycles, so 7 credits, a 6-entry FIFO and the output
+register keep the stream at one beat a cycle while ``resolve_ready`` is high.
 
 3.5  Order in a port
 --------------------
@@ -565,8 +567,17 @@ aspect     1.02
 
 The flow still derives the outline from the scan netlist, and the
 floorplan check in CI holds it to these figures. From the freeze on, an RTL
-change needs a reason from a report, a review or a failing test. Above about
-5,770 um2 of cells the height would reach its limit and the pair channels
+change needs a reason from a report, a review or a failing test. The changes
+made since are listed below with the report line that called for each.
+
+=====================  =========================================================  ==========================================================
+unit                   change                                                     reason
+=====================  =========================================================  ==========================================================
+resolve collector      ``res_data_valid`` registered on arrival, one more         top at global routing, slow corner (run T15):
+                       credit and FIFO entry (section 3.4)                        ``u_slice7/res_data_valid`` to ``fifo_last[1]``, -114.4 ps
+=====================  =========================================================  ==========================================================
+
+Above about 5,770 um2 of cells the height would reach its limit and the pair channels
 would have to widen. The 52% figure binds the outline. The routed utilization, with taps,
 clock tree and repair, is reported beside it and will read several points
 higher.

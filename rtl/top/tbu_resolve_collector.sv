@@ -33,9 +33,10 @@ module tbu_resolve_collector
 
   // A request takes a credit, and the handshake of its beat gives it back
   // in the next cycle. The loop is the request register, the slice latency,
-  // the output register and the credit update, six cycles, so six beats of
-  // storage (FIFO and output register) keep one beat a cycle flowing.
-  localparam int CREDITS = SLICE_RESOLVE_LATENCY + 3;
+  // the arrival register, the output register and the credit update, seven
+  // cycles, so seven beats of storage (FIFO and output register) keep one
+  // beat a cycle flowing.
+  localparam int CREDITS = SLICE_RESOLVE_LATENCY + 4;
   localparam int FIFO_DEPTH = CREDITS - 1;
   localparam int CREDIT_WIDTH = $clog2(CREDITS + 1);
   localparam int POINTER_WIDTH = $clog2(FIFO_DEPTH);
@@ -53,6 +54,7 @@ module tbu_resolve_collector
   logic [POINTER_WIDTH-1:0]     read_pointer;
   logic [COUNT_WIDTH-1:0]       fifo_count;
   logic [FIFO_DEPTH-1:0]        fifo_last;
+  logic [SLICES-1:0]            arrival_valid_q;
   logic [7:0]                   arrival_beat_q;
   logic                         arriving_last;
   logic                         fifo_write;
@@ -127,10 +129,23 @@ module tbu_resolve_collector
   // FIFO
   // ==========================================================================
 
+  // The valids are registered before they are decoded into the FIFO write
+  // enables, because their OR from both ends of the row did not fit in one
+  // cycle with the decode. The data is taken from the slices one cycle after
+  // it arrived. A slice is read at most every other cycle, since the beats
+  // alternate between the columns, and holds res_data until its next read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_valid_q <= '0;
+    end else begin
+      arrival_valid_q <= res_data_valid;
+    end
+  end
+
   // Slice j gives pixels 2(j mod 4) and 2(j mod 4)+1 of the beat, so the
   // four slices of a column concatenate in pixel order.
-  assign fifo_write = |res_data_valid;
-  assign odd_column = |res_data_valid[7:4];
+  assign fifo_write = |arrival_valid_q;
+  assign odd_column = |arrival_valid_q[7:4];
   assign arriving_beat = odd_column ? res_data[7:4] : res_data[3:0];
   assign arriving_last = arrival_beat_q == LAST_BEAT;
 
