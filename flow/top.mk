@@ -63,11 +63,13 @@ TOP_CTS_INPUTS = $(TOP_SETTINGS) \
                  constraints/tbu_top.sdc \
                  flow/tbu_top/clock_roots.tcl \
                  flow/tbu_top/clock_skew.tcl \
+                 flow/tbu_top/route_layers.tcl \
                  flow/tbu_top/post_cts.tcl
 
 TOP_GRT_INPUTS = $(TOP_SETTINGS) \
                  $(TOP_RESULTS)/4_cts.odb \
                  flow/tbu_top/clock_skew.tcl \
+                 flow/tbu_top/route_layers.tcl \
                  flow/tbu_top/post_global_route.tcl
 
 TOP_ROUTE_INPUTS = $(TOP_SETTINGS) \

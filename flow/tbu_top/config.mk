@@ -76,11 +76,15 @@ export POST_TAPCELL_TCL      = $(TOP_FLOW_DIR)/synchronizers.tcl
 
 export PDN_TCL                 = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL            = $(TOP_FLOW_DIR)/stacks.tcl
-export TOP_M8_WIDTH_UM         = 1.6
+
+# The sign-off IR run of T15 (1.6 um straps, two stacks a crossing) read
+# 4.42% on VDD and 3.53% on VSS against the top's 2% share. M8 and M9 carry
+# nothing else, so both are widened, and each crossing takes four stacks.
+export TOP_M8_WIDTH_UM         = 3.2
 export TOP_M8_PITCH_UM         = 10.8
-export TOP_M9_WIDTH_UM         = 1.6
+export TOP_M9_WIDTH_UM         = 4.0
 export TOP_M9_PITCH_UM         = 20.0
-export TOP_STACKS_PER_CROSSING = 2
+export TOP_STACKS_PER_CROSSING = 4
 export TOP_FEED_PITCH_UM       = 40
 
 # ----------------------------------------------------------------------------
@@ -128,6 +132,12 @@ export TOP_CLOCK_TRUNK_SEGMENT_UM  = 120
 export TOP_CLOCK_DELAY_CELL        = BUFx2_ASAP7_75t_SL
 export TOP_CLOCK_DELAY_STAGES_MAX  = 64
 
+# The stages are set again on global routes made in the tree stage. The
+# flow clears the routing layer variables there, so the ranges travel under
+# names of their own.
+export TOP_SIGNAL_LAYERS           = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export TOP_CLOCK_LAYERS            = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+
 # The slice Liberty's clock tree path comes from its own view and must not
 # steer the top's tree, so macro insertion delay is off. PRE_CTS_TCL adds
 # -clk_nets with the column nets that it made and aclk, so the trunk is left
@@ -148,6 +158,15 @@ export TNS_END_PERCENT            = 10
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL         = $(TOP_FLOW_DIR)/route_layers.tcl
+
+# Repair judges slew and load on estimated wires. On the extracted wires of
+# run T15, 60 pins at the slow corner were over the 320 ps slew limit, by up
+# to 24% (a configuration station's input, 398 ps), so every repair keeps a
+# fifth of each limit in hand.
+export SLEW_MARGIN                  = 20
+export CAP_MARGIN                   = 20
 
 export POST_GLOBAL_ROUTE_TCL        = $(TOP_FLOW_DIR)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -7,7 +7,32 @@ source $::env(TOP_FLOW_DIR)/clock_skew.tcl
 set block [ord::get_db_block]
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# The stages are set first on placement wires and then again on global
+# routes. On placement wires alone, the column groups drifted apart by up
+# to 95 ps at global routing, since a north root's feed from the tap below
+# the row is routed round the slice through a channel.
+set ::clock_wires placement
+set ::clock_tolerance 0.0
+
+proc estimate_clock_wires {} {
+  estimate_parasitics -$::clock_wires
+}
+
+proc start_clock_edit {} {
+  if {$::clock_wires eq "global_routing"} {
+    global_route -start_incremental
+  }
+}
+
+proc end_clock_edit {} {
+  if {$::clock_wires eq "global_routing"} {
+    global_route -end_incremental
+  }
+  estimate_clock_wires
+}
+
+estimate_clock_wires
 
 # A stage is made in the database and placed on its loads, for detailed
 # placement to legalize. The wires must be estimated again before the next
@@ -50,6 +75,7 @@ proc stage_driving {load_pins} {
 }
 
 proc remove_delay_stage {load_pins} {
+  start_clock_edit
   set stage     [stage_driving $load_pins]
   set stage_net [[$stage findITerm Y] getNet]
   set input_net [[$stage findITerm A] getNet]
@@ -61,7 +87,7 @@ proc remove_delay_stage {load_pins} {
   }
   odb::dbInst_destroy $stage
   odb::dbNet_destroy $stage_net
-  estimate_parasitics -placement
+  end_clock_edit
 }
 
 # Worst error over both corners of a group's mean against its targets
@@ -90,9 +116,14 @@ proc delay_to_targets {sinks root_pins targets prefix} {
   set cell  $::env(TOP_CLOCK_DELAY_CELL)
   set head  $root_pins
   set count 0
+  while {[[ord::get_db_block] findInst ${prefix}_$count] ne "NULL"} {
+    set head [get_pins ${prefix}_$count/A]
+    incr count
+  }
+  set first $count
   set slow_step 0.0
   set fast_step 0.0
-  while {$slow_error < 0 || $fast_error < 0} {
+  while {$slow_error < -$::clock_tolerance || $fast_error < -$::clock_tolerance} {
     set both_early [expr {$slow_error < 0 && $fast_error < 0}]
     set bulk 1
     if {$both_early && $slow_step > 0 && $fast_step > 0} {
@@ -101,15 +132,16 @@ proc delay_to_targets {sinks root_pins targets prefix} {
     if {$count + $bulk > $::env(TOP_CLOCK_DELAY_STAGES_MAX)} {
       utl::error FLW 981 "$prefix needs more than $count delay stages"
     }
+    start_clock_edit
     for {set index 0} {$index < $bulk} {incr index} {
       add_delay_stage $head $cell ${prefix}_$count
       set previous $head
       set head [get_pins ${prefix}_$count/A]
       incr count
     }
-    estimate_parasitics -placement
+    end_clock_edit
     lassign [arrival_error $sinks $targets] next slow_next fast_next
-    if {$count == 2} {
+    if {$count - $first == 2} {
       set slow_step [expr {$slow_next - $slow_error}]
       set fast_step [expr {$fast_next - $fast_error}]
     }
@@ -121,8 +153,8 @@ proc delay_to_targets {sinks root_pins targets prefix} {
     }
     lassign [list $next $slow_next $fast_next] worst slow_error fast_error
   }
-  utl::info FLW 982 [format "%s: %d stages of %s, error %.1f ps at slow, %.1f ps at fast" \
-    $prefix $count $cell $slow_error $fast_error]
+  utl::info FLW 982 [format "%s: %d stages of %s (%d new) on %s wires, error %.1f ps at slow, %.1f ps at fast" \
+    $prefix $count $cell [expr {$count - $first}] $::clock_wires $slow_error $fast_error]
 }
 
 # ----------------------------------------------------------------------------
@@ -135,57 +167,73 @@ proc delay_to_targets {sinks root_pins targets prefix} {
 # them, so that paths between columns see no skew either. A group's stages
 # go in front of its root and a slice's in front of its clock pin, below
 # the tap that they share.
-update_arrivals
-set groups [column_sinks]
-set targets {}
-foreach corner {slow fast} {
-  set latest 0.0
-  dict for {group pins} $groups {
-    set latest [expr {max($latest, [mean_arrival $pins $corner])}]
-  }
-  for {set column 0} {$column < 8} {incr column} {
-    set slice [expr {[clock_arrival [get_pins u_slice$column/clk] $corner] + [slice_insertion $corner]}]
-    set latest [expr {max($latest, $slice)}]
-  }
-  dict set targets $corner $latest
-}
-set pin_targets {}
-foreach corner {slow fast} {
-  dict set pin_targets $corner [expr {[dict get $targets $corner] - [slice_insertion $corner]}]
-}
-utl::info FLW 985 [format "band and slice boundary target %.1f ps at slow, %.1f ps at fast" \
-  [dict get $targets slow] [dict get $targets fast]]
-
-for {set column 0} {$column < 8} {incr column} {
-  foreach side {south north} {
-    set group ${column}_$side
-    if {![dict exists $groups $group]} {
-      continue
+proc balance_band {} {
+  update_arrivals
+  set groups [column_sinks]
+  set targets {}
+  foreach corner {slow fast} {
+    set latest 0.0
+    dict for {group pins} $groups {
+      set latest [expr {max($latest, [mean_arrival $pins $corner])}]
     }
-    delay_to_targets [dict get $groups $group] [get_pins clk_column_root_$group/A] $targets clk_column_delay_$group
+    for {set column 0} {$column < 8} {incr column} {
+      set slice [expr {[clock_arrival [get_pins u_slice$column/clk] $corner] + [slice_insertion $corner]}]
+      set latest [expr {max($latest, $slice)}]
+    }
+    dict set targets $corner $latest
   }
-  set slice_pin [get_pins u_slice$column/clk]
-  delay_to_targets [list $slice_pin] [list $slice_pin] $pin_targets u_slice${column}_clock_delay
-}
-
-# ----------------------------------------------------------------------------
-# aclk registers with the band registers
-# ----------------------------------------------------------------------------
-
-# aclk and clk are edge aligned at their pins, so the aclk tree is delayed
-# to the band registers' latency for the crossings between them.
-set axi_root_pins {}
-foreach iterm [[[$block findBTerm aclk] getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend axi_root_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set pin_targets {}
+  foreach corner {slow fast} {
+    dict set pin_targets $corner [expr {[dict get $targets $corner] - [slice_insertion $corner]}]
   }
-}
-set targets {}
-foreach corner {slow fast} {
-  dict set targets $corner [mean_arrival [clock_sinks clk band] $corner]
-}
-delay_to_targets [clock_sinks aclk band] $axi_root_pins $targets aclk_delay
+  utl::info FLW 985 [format "band and slice boundary target %.1f ps at slow, %.1f ps at fast" \
+    [dict get $targets slow] [dict get $targets fast]]
 
+  for {set column 0} {$column < 8} {incr column} {
+    foreach side {south north} {
+      set group ${column}_$side
+      if {![dict exists $groups $group]} {
+        continue
+      }
+      delay_to_targets [dict get $groups $group] [get_pins clk_column_root_$group/A] $targets clk_column_delay_$group
+    }
+    set slice_pin [get_pins u_slice$column/clk]
+    delay_to_targets [list $slice_pin] [list $slice_pin] $pin_targets u_slice${column}_clock_delay
+  }
+
+  # aclk and clk are edge aligned at their pins, so the aclk tree is delayed
+  # to the band registers' latency for the crossings between them.
+  set block [ord::get_db_block]
+  set axi_root_pins {}
+  foreach iterm [[[$block findBTerm aclk] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend axi_root_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set targets {}
+  foreach corner {slow fast} {
+    dict set targets $corner [mean_arrival [clock_sinks clk band] $corner]
+  }
+  delay_to_targets [clock_sinks aclk band] $axi_root_pins $targets aclk_delay
+}
+
+balance_band
+report_band_skew "after the tree, placement wires"
+
+# The stages are legalized before the global routes are made. The trunk
+# is FIRM and stays.
+detailed_placement
+source $::env(TOP_FLOW_DIR)/route_layers.tcl
+global_route
+set ::clock_wires global_routing
+estimate_clock_wires
+report_band_skew "on global routes"
+
+# Each stage now costs an incremental global route, so a group within 5 ps
+# of its target is left as it is.
+set ::clock_tolerance 5.0
+
+balance_band
 report_band_skew "after the tree"
 
 # ----------------------------------------------------------------------------
@@ -197,7 +245,7 @@ report_band_skew "after the tree"
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_clock_wires
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -215,12 +263,13 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+start_clock_edit
 detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus FIRM
 }
 check_placement -verbose
-estimate_parasitics -placement
+end_clock_edit
 
 report_band_skew "after repair"
 report_tns -max
