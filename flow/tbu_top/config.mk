@@ -77,13 +77,14 @@ export POST_TAPCELL_TCL      = $(TOP_FLOW_DIR)/synchronizers.tcl
 export PDN_TCL                 = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL            = $(TOP_FLOW_DIR)/stacks.tcl
 
-# The sign-off IR run of T15 (1.6 um straps, two stacks a crossing) read
-# 4.42% on VDD and 3.53% on VSS against the top's 2% share. M8 and M9 carry
-# nothing else, so both are widened, and each crossing takes four stacks.
-export TOP_M8_WIDTH_UM         = 3.2
-export TOP_M8_PITCH_UM         = 10.8
-export TOP_M9_WIDTH_UM         = 4.0
-export TOP_M9_PITCH_UM         = 20.0
+# The sign-off IR run of T15 (1.6 um straps at 10.8 and 20 um, two stacks a
+# crossing) read 4.42% on VDD and 3.53% on VSS against the top's 2% share.
+# M8 and M9 carry nothing else, so their straps take the widest allowed
+# width (2 um) at half the pitch, and each crossing takes four stacks.
+export TOP_M8_WIDTH_UM         = 2.0
+export TOP_M8_PITCH_UM         = 5.4
+export TOP_M9_WIDTH_UM         = 2.0
+export TOP_M9_PITCH_UM         = 10.0
 export TOP_STACKS_PER_CROSSING = 4
 export TOP_FEED_PITCH_UM       = 40
 
