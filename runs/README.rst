@@ -35,6 +35,9 @@ T12  top    clock tree, fail   -97.6     n/a       -52.6      n/a       n/a  149
 T13  top    global route       -189.4    -102.5    n/a        0         n/a  149,213    top_route_1
 T14  top    global route, stop -257.3    -569.4    -242.8     0         n/a  149,213    top_route_2
 T15  top    global route       -137.6    -203.5    +0.11      0         n/a  149,213    top_route_2
+T15  top    GDS, sign-off      -86.75    -64.11    -33.5      0         fail 149,210    top_route_3
 C1   slice  GDS, sign-off      +6.1      0.00      +6.1       0         0    11,310     release_1
+C3   slice  GDS, sign-off      +6.1      0.00      +6.1       0         0    11,310     release_1
+T18  top    clock tree, open   n/a       n/a       n/a        n/a       n/a  149,210    top_route_3
 ===  =====  =================  ========  ========  =========  ========  ===  =========  =============
 

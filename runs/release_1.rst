@@ -34,3 +34,26 @@ top_route_2), and the clone would have built the superseded tree. The top's
 routing, the views, the top's sign-off run and ``make checks`` were
 therefore not reached. ``make signoff`` has not yet completed from an empty
 folder.
+
+4  Runs C2 and C3
+=================
+
+Run C2 was ``make signoff`` on a fresh clone of commit ``65678d9`` with an
+empty ``build/``. It rebuilt the slice and its whole sign-off run passed
+again (28 passed). It was stopped by hand in the top's placement, so it
+reached neither the top's routing nor its sign-off run.
+
+Run C3 rebuilt the slice from an empty build folder on a replaced machine
+(``make slice-final slice-abstract``, 46 minutes on eight threads). Its
+insertion delays (245.2, 182.5 and 146.7 ps) and its sign-off slack
+(+6.1 ps setup, +6.1 ps hold) are those of run S10. The slice's IR feed
+points were then generated again from the floorplan of top run T18, whose
+grid has four stacks on each crossing, and the whole slice sign-off run
+passed::
+
+    PASS  ir           2 of 2 items passed, 693 s
+    SIGNOFF PASS tbu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, goals
+
+Its IR drop is 0.239% on VDD (1.67 mV) and 0.227% on VSS, from 1,920 and
+1,824 feed points. C3 was not a recording run, and the top was not part of
+it.

@@ -13,15 +13,16 @@ each) in one row under the top level `tbu_top`.
 The design is **not signed off**. The RTL is frozen, with the slice outline
 at 107.136 x 105.570 um (11,310 um2). The slice is routed to GDS, repaired
 by a scripted timing ECO, and its whole sign-off run gives `SIGNOFF PASS`
-(run S10); a `make signoff` from an empty `build/` reproduced that slice and
-its `SIGNOFF PASS` with the same figures (run C1). The top's clock tree is
-now one trunk with a tap per slice (run T15), and the top reached global
-routing with no overflow, but setup at SS reads -138 ps there. It has no
-detailed routing, GDS or whole sign-off run yet, and the flat timing run
-across both levels has not been made. `signoff/pending` lists every open
-item with its figure.
+(run S10); `make signoff` from an empty `build/` has reproduced that slice
+and its `SIGNOFF PASS` (run C1). The top has been routed to GDS once (run
+T15) with no routing violations, and its whole sign-off run failed on
+setup and hold at the slice boundary, slew, IR drop, port register skew,
+DRC and the levels check. Flat timing across both levels fails on the same
+skew. The flow has been changed for each of these causes (record
+top_route_3), and the next top run, T18, has not yet been routed.
+`signoff/pending` lists every open item with its figure.
 
-![Top at global routing, run T15](runs/tbu_top_cts.png)
+![Top, routed, run T15](runs/tbu_top_routed.png)
 
 ## Targets and results
 
@@ -33,8 +34,9 @@ view with a 10% derate, so those figures are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 909 ps, setup and hold at SS and FF, both modes | func setup +6.1 ps SS, +89.8 ps TT, +134.0 ps FF; hold +24.5 ps SS, +6.1 ps FF; shift setup +9.10 ns SS | S10 sign-off (`SIGNOFF PASS`) |
-| core clock, top | 909 ps at each level and flat | after the clock tree WNS -43.3 ps, hold +10.1 ps; at global route WNS -137.6 ps, TNS -203.5 ns, hold +0.11 ps; not routed | T15 |
-| flat timing | 909 ps across both levels | not run (needs the routed top) | |
+| core clock, top | 909 ps at each level and flat | routed sign-off: func setup -86.75 ps SS (TNS -64.11 ns), hold -18.1 ps TT, -33.5 ps FF | T15 sign-off |
+| slew, load, fanout | within the cell limits (slew 320 ps) | slice pass; top 60 pins over at SS (worst 398 ps), 48 at TT, 93 at FF | S10, T15 sign-off |
+| flat timing | 909 ps across both levels | SS setup -147.6 ps, hold -7.3 ps; FF setup +106.0 ps, hold -53.5 ps | T15 routed, `make flat-timing` |
 | write throughput | 4 quad-attachment writes a cycle | 4.000 (both workload shapes) | bench `+test=workload`, `+test=workload_lighting` |
 | subpass read latency | at most 8 cycles | 6 cycles | bench `+test=subpass` |
 | resolve of one tile | 256 cycles | 256 cycles | bench `+test=resolve` |
@@ -47,15 +49,15 @@ view with a 10% derate, so those figures are estimates.
 | channels between slices | at most 12 um | 6.048 um, die 910.44 x 163.89 um | T7 |
 | reserved M6 tracks | every third track free in the slice | 0 of 699 slice M6 shapes on the 550 reserved tracks | S9 |
 | SLVT share | at most 35% of cells | slice 0%, top 0.2% placed | S9, T12 |
-| global routing, top | no overflow | 0 overflow, 13.45% of resources | T15 |
+| routing, top | no overflow, no violations | 0 overflow (13.45% of resources), 0 violations after detailed routing | T15 |
 | slice clock | SRAM clock pins balanced with their flops | -25.0 to +28.7 ps at SS, skew 19.3 ps, insertion 245.2 ps SS, 146.7 ps FF | S9 |
-| port register skew | top and slice registers within 30 ps | band +1.5 ps SS, +4.6 ps FF, worst column group 11.0 ps after the tree; +63.1 ps SS, worst group 94.5 ps on global routes (estimates) | T15 |
-| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.376% (2.63 mV) fed at the top's stack positions; top not run | S10 sign-off |
-| DRC, LVS | clean | slice DRC 0, LVS pass; top not run | S10 sign-off |
-| coverage | 90% of lines and branches | top 99.83% and 99.65%, slice 99.64% and 99.28% | `make bench` in CI |
+| port register skew | top and slice registers within 30 ps | 19,385 of 20,648 pairs over 30 ps at SS (worst 206.0 ps), 16,581 at FF; sign-off port skew 53.0 ps against 45.45 ps | T15 routed |
+| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.239% (1.67 mV) fed at the stack positions of the widened top grid; top VDD 4.42%, VSS 3.53% on the earlier grid | C3, T15 sign-off |
+| DRC, LVS | clean | slice DRC 0, LVS pass; top routed with 0 router violations, LVS pass, sign-off DRC failed (cause not read) | S10, T15 sign-off |
+| coverage | 90% of lines and branches | top 99.84% and 99.65%, slice 99.64% and 99.28% | `make bench` in CI |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20; slice 27 of 30 and 15 of 20 (survivors listed in the specification, section 12.1) | `make bench` in CI |
-| scan shift | every chain | 20 chains (slice 1,108 and 1,109 flops, top 1,928 to 1,929 and 86) pass on the signed-off slice with the top at global routing | `make scan-shift`, S10 and T15 |
-| four-state reset | no control output unknown after each reset | pass for each reset alone and both, on the signed-off slice with the top at global routing | `make reset-four-state`, S10 and T15 |
+| scan shift | every chain | 20 chains (slice 1,108 and 1,109 flops, top 1,928 to 1,929 and 86) pass on the signed-off slice with the routed top | `make scan-shift`, S10 and T15 |
+| four-state reset | no control output unknown after each reset | pass for each reset alone and both, on the signed-off slice with the routed top | `make reset-four-state`, S10 and T15 |
 
 ## Using the repository
 
