@@ -98,13 +98,20 @@ views: $(TOP_FINAL).gds
 # ----------------------------------------------------------------------------
 
 # Every level to GDS, the sign-off command on each, then the project's own
-# checks. A failing step does not stop the later ones, and the target fails
-# at the end if any step failed.
+# checks. The slice's sign-off runs beside the top's build. A failing step
+# does not stop the later ones, and the target fails at the end if any step
+# failed.
+SIGNOFF_SLICE_THREADS = 6
+
 signoff:
 	failed=""; \
 	$(MAKE) --no-print-directory slice-final || failed="$$failed slice-final"; \
-	signoff run signoff/tbu_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || failed="$$failed tbu_slice"; \
+	mkdir -p build; \
+	signoff run signoff/tbu_slice.toml -j $(SIGNOFF_SLICE_THREADS) $(SIGNOFF_RECORD) > build/signoff_tbu_slice.log 2>&1 & \
+	slice_run=$$!; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	wait $$slice_run || failed="$$failed tbu_slice"; \
+	tail -3 build/signoff_tbu_slice.log; \
 	signoff run signoff/tbu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || failed="$$failed tbu_top"; \
 	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -653,12 +653,15 @@ way up to the mean latency of the band registers. A delay stage changes 1.9
 times from SS to FF and the slice's insertion delay 1.67 times, so an exact
 match at both corners is not possible, and the stages split the error.
 
-The stages are set twice. The first pass uses placement wires. The tree is
-then legalized and globally routed, and the second pass measures on those
-routes and adds stages where a group is more than 5 ps early, rerouting each
-stage incrementally. The second pass is needed because a north root's feed
-from its tap runs round the slice through a channel, which placement wires
-do not show (run T15, record top_route_3).
+The stages are set twice, both times on placement wires. After the first
+pass the tree is legalized and globally routed, and each group's latency on
+the global routes is compared with its latency on placement wires. The second
+pass balances each group to the common target less that drift, leaving a
+group alone when it is within 5 ps, and the changed nets are then routed
+again incrementally. The drift is needed because a north root's feed from
+its tap runs round the slice through a channel, which placement wires do not
+show (run T15, record top_route_3). Balancing stage by stage on the global
+routes themselves took 1.5 hours in run T18, one incremental route a stage.
 
 The routed slice of run S9 measures these insertion delays from its clock
 pin to its 947 boundary registers, with its extracted SPEF:

@@ -18,7 +18,7 @@ TOP_DONT_USE_SYNTH = $(TOP_DONT_USE) *_ASAP7_75t_SL
 TOP_SLICE_GDS = build/tbu_slice/results/asap7/tbu_slice/base/6_final.gds
 TOP_INSERTION = $(foreach corner,slow typical fast,$(TOP_ABSTRACT)/insertion_$(corner).txt)
 
-TOP_THREADS = 4
+TOP_THREADS = 8
 TOP_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=flow/tbu_top/config.mk \
               WORK_HOME=$(TOP_WORK) \
@@ -166,7 +166,7 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 # Detailed routing takes most of the top's run time and runs on more
 # threads than the other stages. Its result depends on the thread count.
-TOP_ROUTE_THREADS = 8
+TOP_ROUTE_THREADS = 12
 
 $(TOP_STAMPS)/route.sha256: $(TOP_RESULTS)/5_1_grt.odb FORCE
 	$(call top_stamp,$(TOP_ROUTE_INPUTS),Finishing)

@@ -8,10 +8,8 @@ set block [ord::get_db_block]
 
 set_propagated_clock [all_clocks]
 
-# The stages are set first on placement wires and then again on global
-# routes. On placement wires alone, the column groups drifted apart by up
-# to 95 ps at global routing, since a north root's feed from the tap below
-# the row is routed round the slice through a channel.
+# The stages are set on placement wires, first to a common target and
+# then again to that target less each group's drift on global routes.
 set ::clock_wires placement
 set ::clock_tolerance 0.0
 
@@ -161,30 +159,77 @@ proc delay_to_targets {sinks root_pins targets prefix} {
 # Band registers after the slices' boundary registers
 # ----------------------------------------------------------------------------
 
+# Clock arrivals of every balanced group on the present wires: the band
+# column groups, each slice's boundary registers (its clock pin plus the
+# insertion delay), the band as a whole and the aclk registers
+proc band_arrivals {} {
+  update_arrivals
+  set arrivals {}
+  foreach corner {slow fast} {
+    dict for {group pins} [column_sinks] {
+      dict set arrivals $group $corner [mean_arrival $pins $corner]
+    }
+    for {set column 0} {$column < 8} {incr column} {
+      dict set arrivals slice$column $corner \
+        [expr {[clock_arrival [get_pins u_slice$column/clk] $corner] + [slice_insertion $corner]}]
+    }
+    dict set arrivals band $corner [mean_arrival [clock_sinks clk band] $corner]
+    dict set arrivals aclk $corner [mean_arrival [clock_sinks aclk band] $corner]
+  }
+  return $arrivals
+}
+
+# Difference of two sets of arrivals, key by key and corner by corner
+proc arrival_drift {later earlier} {
+  set drift {}
+  dict for {key corners} $later {
+    foreach corner {slow fast} {
+      dict set drift $key $corner \
+        [expr {[dict get $corners $corner] - [dict get $earlier $key $corner]}]
+    }
+  }
+  return $drift
+}
+
+# Targets of one group on the present wires: the common target less what
+# the later wires will add to that group
+proc shifted_targets {targets drift key {offset 0.0}} {
+  set shifted {}
+  foreach corner {slow fast} {
+    set shift $offset
+    if {[dict exists $drift $key $corner]} {
+      set shift [expr {$shift + [dict get $drift $key $corner]}]
+    }
+    dict set shifted $corner [expr {[dict get $targets $corner] - $shift}]
+  }
+  return $shifted
+}
+
 # The band registers must be clocked with the slices' boundary registers,
 # which sit one slice insertion delay after the slice clock pin. Every band
 # group and every slice boundary is brought to one target, the latest of
 # them, so that paths between columns see no skew either. A group's stages
 # go in front of its root and a slice's in front of its clock pin, below
-# the tap that they share.
-proc balance_band {} {
-  update_arrivals
+# the tap that they share. Where a drift is given, each group is balanced
+# on the present wires to the target less its own drift, so that it meets
+# the target on the wires that the drift was measured on.
+proc balance_band {{drift {}}} {
+  set arrivals [band_arrivals]
   set groups [column_sinks]
   set targets {}
   foreach corner {slow fast} {
     set latest 0.0
-    dict for {group pins} $groups {
-      set latest [expr {max($latest, [mean_arrival $pins $corner])}]
-    }
-    for {set column 0} {$column < 8} {incr column} {
-      set slice [expr {[clock_arrival [get_pins u_slice$column/clk] $corner] + [slice_insertion $corner]}]
-      set latest [expr {max($latest, $slice)}]
+    dict for {key corners} $arrivals {
+      if {$key eq "band" || $key eq "aclk"} {
+        continue
+      }
+      set arrival [dict get $corners $corner]
+      if {[dict exists $drift $key $corner]} {
+        set arrival [expr {$arrival + [dict get $drift $key $corner]}]
+      }
+      set latest [expr {max($latest, $arrival)}]
     }
     dict set targets $corner $latest
-  }
-  set pin_targets {}
-  foreach corner {slow fast} {
-    dict set pin_targets $corner [expr {[dict get $targets $corner] - [slice_insertion $corner]}]
   }
   utl::info FLW 985 [format "band and slice boundary target %.1f ps at slow, %.1f ps at fast" \
     [dict get $targets slow] [dict get $targets fast]]
@@ -195,10 +240,16 @@ proc balance_band {} {
       if {![dict exists $groups $group]} {
         continue
       }
-      delay_to_targets [dict get $groups $group] [get_pins clk_column_root_$group/A] $targets clk_column_delay_$group
+      delay_to_targets [dict get $groups $group] [get_pins clk_column_root_$group/A] \
+        [shifted_targets $targets $drift $group] clk_column_delay_$group
     }
     set slice_pin [get_pins u_slice$column/clk]
-    delay_to_targets [list $slice_pin] [list $slice_pin] $pin_targets u_slice${column}_clock_delay
+    set pin_targets {}
+    foreach corner {slow fast} {
+      dict set pin_targets $corner [expr {[dict get $targets $corner] - [slice_insertion $corner]}]
+    }
+    delay_to_targets [list $slice_pin] [list $slice_pin] \
+      [shifted_targets $pin_targets $drift slice$column] u_slice${column}_clock_delay
   }
 
   # aclk and clk are edge aligned at their pins, so the aclk tree is delayed
@@ -210,15 +261,21 @@ proc balance_band {} {
       lappend axi_root_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
-  set targets {}
+  set band_targets {}
   foreach corner {slow fast} {
-    dict set targets $corner [mean_arrival [clock_sinks clk band] $corner]
+    set band [mean_arrival [clock_sinks clk band] $corner]
+    if {[dict exists $drift band $corner]} {
+      set band [expr {$band + [dict get $drift band $corner]}]
+    }
+    dict set band_targets $corner $band
   }
-  delay_to_targets [clock_sinks aclk band] $axi_root_pins $targets aclk_delay
+  delay_to_targets [clock_sinks aclk band] $axi_root_pins \
+    [shifted_targets $band_targets $drift aclk] aclk_delay
 }
 
 balance_band
 report_band_skew "after the tree, placement wires"
+set placed_arrivals [band_arrivals]
 
 # The stages are legalized before the global routes are made. The trunk
 # is FIRM and stays.
@@ -229,11 +286,27 @@ set ::clock_wires global_routing
 estimate_clock_wires
 report_band_skew "on global routes"
 
-# Each stage now costs an incremental global route, so a group within 5 ps
-# of its target is left as it is.
+# On placement wires alone, the column groups drifted apart by up to 118 ps
+# on global routes, since a north root's feed from the tap below the row is
+# routed round the slice through a channel. Balancing stage by stage on
+# global routes costs an incremental route each and took 1.5 hours, so the
+# drift of each group is measured once and the stages are set again on
+# placement wires against targets less that drift. A group within 5 ps of
+# its target is left as it is.
+set drift [arrival_drift [band_arrivals] $placed_arrivals]
+dict for {key corners} $drift {
+  utl::info FLW 986 [format "clock drift on global routes %-8s %6.1f ps at slow, %6.1f ps at fast" \
+    $key [dict get $corners slow] [dict get $corners fast]]
+}
+global_route -start_incremental
+set ::clock_wires placement
+estimate_clock_wires
 set ::clock_tolerance 5.0
-
-balance_band
+balance_band $drift
+detailed_placement
+global_route -end_incremental
+set ::clock_wires global_routing
+estimate_clock_wires
 report_band_skew "after the tree"
 
 # ----------------------------------------------------------------------------
