@@ -193,10 +193,10 @@ proc arrival_drift {later earlier} {
 
 # Targets of one group on the present wires: the common target less what
 # the later wires will add to that group
-proc shifted_targets {targets drift key {offset 0.0}} {
+proc shifted_targets {targets drift key} {
   set shifted {}
   foreach corner {slow fast} {
-    set shift $offset
+    set shift 0.0
     if {[dict exists $drift $key $corner]} {
       set shift [expr {$shift + [dict get $drift $key $corner]}]
     }
