@@ -12,8 +12,8 @@ the slow views only). From the clock tree on, slack uses the propagated
 clock, and in routed runs the extracted SPEF, with hold the worst of SS and
 FF.
 Runs S3 and S4 came from scratch folders with one synthesis setting changed.
-Run C1 is ``make signoff`` from an empty build folder, and its figures are
-those of the slice's sign-off run.
+Runs C1 and C4 are ``make signoff`` from an empty build folder. The C rows
+give the slice's sign-off figures, and the top of run C4 is T19.
 
 ===  =====  =================  ========  ========  =========  ========  ===  =========  =============
 run  level  stage reached      WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  die (um2)  record
@@ -39,5 +39,9 @@ T15  top    GDS, sign-off      -86.75    -64.11    -33.5      0         fail 149
 C1   slice  GDS, sign-off      +6.1      0.00      +6.1       0         0    11,310     release_1
 C3   slice  GDS, sign-off      +6.1      0.00      +6.1       0         0    11,310     release_1
 T18  top    clock tree, open   n/a       n/a       n/a        n/a       n/a  149,210    top_route_3
+C4   slice  GDS, sign-off      +6.1      0.00      +6.1       0         0    11,310     top_route_4
+T19  top    global route       -59.6     -17.8     +10.0      0         n/a  149,212    top_route_4
+T19  top    GDS, sign-off      -73.2     -12.27    -27.8      0         pass 149,212    top_route_4
+T20  top    global route       -89.1     -35.1     +10.0      0         n/a  149,212    top_route_4
 ===  =====  =================  ========  ========  =========  ========  ===  =========  =============
 

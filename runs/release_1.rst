@@ -57,3 +57,16 @@ passed::
 Its IR drop is 0.239% on VDD (1.67 mV) and 0.227% on VSS, from 1,920 and
 1,824 feed points. C3 was not a recording run, and the top was not part of
 it.
+
+5  Run C4
+=========
+
+Run C4 was ``make signoff SIGNOFF_RECORD=--record`` on commit ``3526c1b``
+after the machine had been replaced, so ``build/`` started empty. The slice
+stages had been built in the same folder shortly before by ``make
+slice-final slice-abstract`` on commit ``fb88332``, whose slice inputs are
+the same, and ``make signoff`` found them current by their content stamps.
+It is the first such run to complete: the slice's sign-off passed (28
+passed), the top was built to GDS (run T19), its views were written, its
+sign-off ran in full and ``make checks`` ran. Both levels' figures were
+written to ``runs/signoff.csv``. Its results are in record top_route_4.

@@ -9,8 +9,24 @@ tbu_slice,excepted_endpoints,0
 tbu_slice,exceptions,2
 tbu_slice,hold_slack_ns,0.006088
 tbu_slice,period_ns,0.909
-tbu_slice,power_mw,28.4923
+tbu_slice,power_mw,28.4822
 tbu_slice,setup_slack_ns,0.006132
 tbu_slice,synth_cells,22674
 tbu_slice,timed_endpoints,10192
 tbu_slice,wire_length_um,135151
+tbu_top,bench_quad_writes_per_cycle,4
+tbu_top,bench_resolve_cycles,256
+tbu_top,bench_subpass_latency_cycles,6
+tbu_top,cell_area_um2,5663
+tbu_top,core_area_um2,146896
+tbu_top,die_area_um2,149212
+tbu_top,excepted_endpoints,5600
+tbu_top,exceptions,8
+tbu_top,hold_slack_ns,-0.027795
+tbu_top,max_delays_ns,12.727
+tbu_top,period_ns,0.909
+tbu_top,power_mw,251.873
+tbu_top,setup_slack_ns,-0.073159
+tbu_top,synth_cells,32900
+tbu_top,timed_endpoints,32656
+tbu_top,wire_length_um,687011

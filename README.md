@@ -13,16 +13,15 @@ each) in one row under the top level `tbu_top`.
 The design is **not signed off**. The RTL is frozen, with the slice outline
 at 107.136 x 105.570 um (11,310 um2). The slice is routed to GDS, repaired
 by a scripted timing ECO, and its whole sign-off run gives `SIGNOFF PASS`
-(run S10); `make signoff` from an empty `build/` has reproduced that slice
-and its `SIGNOFF PASS` (run C1). The top has been routed to GDS once (run
-T15) with no routing violations, and its whole sign-off run failed on
-setup and hold at the slice boundary, slew, IR drop, port register skew,
-DRC and the levels check. Flat timing across both levels fails on the same
-skew. The flow has been changed for each of these causes (record
-top_route_3), and the next top run, T18, has not yet been routed.
-`signoff/pending` lists every open item with its figure.
+(runs S10 and C4). `make signoff` has run through from an empty `build/`
+(run C4): the slice passed, and the top, routed to GDS with no routing
+violations (run T19), gave `SIGNOFF FAIL` with only open items left. These
+are setup at SS from the slices' resolve data into the collector, hold at
+the ports, slew on 37 pins, the top's VDD drop and port register skew.
+Flat timing across both levels fails on the same paths. `signoff/pending`
+lists every open item with its figure.
 
-![Top, routed, run T15](runs/tbu_top_routed.png)
+![Top, routed, run T19](runs/tbu_top_routed.png)
 
 ## Targets and results
 
@@ -34,9 +33,9 @@ view with a 10% derate, so those figures are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 909 ps, setup and hold at SS and FF, both modes | func setup +6.1 ps SS, +89.8 ps TT, +134.0 ps FF; hold +24.5 ps SS, +6.1 ps FF; shift setup +9.10 ns SS | S10 sign-off (`SIGNOFF PASS`) |
-| core clock, top | 909 ps at each level and flat | routed sign-off: func setup -86.75 ps SS (TNS -64.11 ns), hold -18.1 ps TT, -33.5 ps FF | T15 sign-off |
-| slew, load, fanout | within the cell limits (slew 320 ps) | slice pass; top 60 pins over at SS (worst 398 ps), 48 at TT, 93 at FF | S10, T15 sign-off |
-| flat timing | 909 ps across both levels | SS setup -147.6 ps, hold -7.3 ps; FF setup +106.0 ps, hold -53.5 ps | T15 routed, `make flat-timing` |
+| core clock, top | 909 ps at each level and flat | routed sign-off: func setup -73.2 ps SS (TNS -12.27 ns), +61.6 ps TT, +107.3 ps FF; hold -24.3 ps SS, -18.9 ps TT, -27.8 ps FF | T19 sign-off (C4) |
+| slew, load, fanout | within the cell limits (slew 320 ps) | slice pass; top 37 pins over at SS (worst 484 ps), 21 at TT, 63 at FF; load pass | S10, T19 sign-off |
+| flat timing | 909 ps across both levels | SS setup -117.3 ps, hold +16.3 ps; FF setup +97.8 ps, hold -19.2 ps | T19 routed, `make checks` in C4 |
 | write throughput | 4 quad-attachment writes a cycle | 4.000 (both workload shapes) | bench `+test=workload`, `+test=workload_lighting` |
 | subpass read latency | at most 8 cycles | 6 cycles | bench `+test=subpass` |
 | resolve of one tile | 256 cycles | 256 cycles | bench `+test=resolve` |
@@ -45,19 +44,19 @@ view with a 10% derate, so those figures are estimates.
 | slice utilization | 52% | 51.95% binding (scan netlist plus SRAMs), 53.5% routed | S8, S9 sign-off |
 | slice outline | aspect ratio at most 1.5 | 107.136 x 105.570 um (11,310 um2), 1.02, frozen | S8 |
 | slice size | about 22,000 cells | 23,812 placed cells, 2,217 flops, 8 SRAMs | S9 |
-| top size | about 17,000 cells (estimate corrected to 35,000) | 35,024 placed cells, 5,883 flops | T7 |
+| top size | about 17,000 cells (estimate corrected to 35,000) | 32,900 synthesized, 42,634 routed cells with clock tree and repair buffers | T19 |
 | channels between slices | at most 12 um | 6.048 um, die 910.44 x 163.89 um | T7 |
 | reserved M6 tracks | every third track free in the slice | 0 of 699 slice M6 shapes on the 550 reserved tracks | S9 |
-| SLVT share | at most 35% of cells | slice 0%, top 0.2% placed | S9, T12 |
-| routing, top | no overflow, no violations | 0 overflow (13.45% of resources), 0 violations after detailed routing | T15 |
+| SLVT share | at most 35% of cells | slice 0%, top 3.2% routed, whole design 0.6% | C4 |
+| routing, top | no overflow, no violations | 0 overflow (13.58% of resources), 0 violations after detailed routing | T19 |
 | slice clock | SRAM clock pins balanced with their flops | -25.0 to +28.7 ps at SS, skew 19.3 ps, insertion 245.2 ps SS, 146.7 ps FF | S9 |
-| port register skew | top and slice registers within 30 ps | 19,385 of 20,648 pairs over 30 ps at SS (worst 206.0 ps), 16,581 at FF; sign-off port skew 53.0 ps against 45.45 ps | T15 routed |
-| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.239% (1.67 mV) fed at the stack positions of the widened top grid; top VDD 4.42%, VSS 3.53% on the earlier grid | C3, T15 sign-off |
-| DRC, LVS | clean | slice DRC 0, LVS pass; top routed with 0 router violations, LVS pass, sign-off DRC failed (cause not read) | S10, T15 sign-off |
+| port register skew | top and slice registers within 30 ps | 16,957 pairs over 30 ps at SS (worst 270.5 ps), 18,814 at FF; sign-off port skew 72.9 ps against 45.45 ps | T19 routed |
+| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.239% VDD, 0.227% VSS; top VDD 2.79% (3.03% summed), VSS 1.64% (1.86% summed) | C4, T19 sign-off |
+| DRC, LVS | clean | slice DRC 0, LVS pass; top 0 router violations, sign-off DRC and LVS pass (deck on 313 of 1,564 windows) | S10, T19 sign-off |
 | coverage | 90% of lines and branches | top 99.84% and 99.65%, slice 99.64% and 99.28% | `make bench` in CI |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20; slice 27 of 30 and 15 of 20 (survivors listed in the specification, section 12.1) | `make bench` in CI |
-| scan shift | every chain | 20 chains (slice 1,108 and 1,109 flops, top 1,928 to 1,929 and 86) pass on the signed-off slice with the routed top | `make scan-shift`, S10 and T15 |
-| four-state reset | no control output unknown after each reset | pass for each reset alone and both, on the signed-off slice with the routed top | `make reset-four-state`, S10 and T15 |
+| scan shift | every chain | 20 chains pass on the signed-off slice with the routed top | `make checks` in C4 (T19) |
+| four-state reset | no control output unknown after each reset | pass for each reset alone and both, on the signed-off slice with the routed top | `make checks` in C4 (T19) |
 
 ## Using the repository
 
@@ -72,7 +71,7 @@ The project needs these tools, which the machine provides:
 The test command is `.ci/run`, which runs `make ci`: the lock check, the
 testbench with its coverage and mutants at both levels, the slice flow
 through placement, the early sign-off runs of both levels and the slice
-floorplan check. It took 24 minutes on this machine.
+floorplan check. It took 15 minutes on this machine.
 
 | target | what it does |
 |---|---|
