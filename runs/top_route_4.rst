@@ -155,10 +155,11 @@ hold buffers, clock tree       4,783       6,616
 The setup figures are from the stage's report after repair. T19's worst
 path there is the output ``resolve_valid`` (its worst register -46.4 ps),
 and T20's is the collector's ``resolve_data[81]``. The skews came closer to
-zero, but setup at global routing became worse.
-The slice to top and top to slice paths have no slack to share, and T19's
-band, early at SS by 38 ps, had been lending it to the paths into the
-slices. T20 was not routed, and its script was not kept.
+zero, but setup at global routing became worse. The likely reason, not
+traced path by path, is that the paths in both directions across the
+boundary have no slack to share, and that T19's band, early at SS by 38 ps,
+had been lending it to the paths into the slices. T20 was not routed, and
+its script was not kept.
 
 6  What stays open
 ==================
@@ -167,6 +168,18 @@ Every miss above stands in ``signoff/pending`` with its figure. Two causes
 lie under most of them. The path from the slices' ``res_data`` to the
 resolve collector is long, since the collector sits at the middle of the
 south band and collects from both ends of the row, and it misses at SS
-with or without skew. The groups' split by corner comes from balancing a
+with or without skew. The worst sign-off path shows the parts (SS, ps)::
+
+    0.5886 ^ u_slice0/clk (tbu_slice)                       after 10 delay stages
+    1.1009 v u_slice0/res_data[31] (tbu_slice)              512 ps in the slice
+    1.4057 v u_resolve_collector/place13500/Y (BUFx3...)    three wire buffers, 305 ps
+    1.6407 v u_resolve_collector/resolve_data[31]$_DFFE_PP_/D
+    1.6032 ^ u_resolve_collector/resolve_data[31]$_DFFE_PP_/CLK   after 14 delay stages
+    -0.0732   slack (VIOLATED)
+
+Launch and capture share the clock only down to ``clk_trunk_1`` (11.6 ps of
+reconvergence pessimism removed), so the 5% derate acts on about 510 ps of
+launch and 620 ps of capture latency, most of it the delay stages that the
+north drift called for. The groups' split by corner comes from balancing a
 wire drift with cell stages, and it sets the port register skew. No timing
 ECO was run on the routed top.
