@@ -181,5 +181,8 @@ Launch and capture share the clock only down to ``clk_trunk_1`` (11.6 ps of
 reconvergence pessimism removed), so the 5% derate acts on about 510 ps of
 launch and 620 ps of capture latency, most of it the delay stages that the
 north drift called for. The groups' split by corner comes from balancing a
-wire drift with cell stages, and it sets the port register skew. No timing
+wire drift with cell stages, and it sets the port register skew. It is
+probably also behind the hold misses at the ports, since the port budgets
+count from the one register nearest the mean arrival, and the registers of
+a split group stand up to 30 ps from it; this was not traced. No timing
 ECO was run on the routed top.
