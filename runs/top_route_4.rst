@@ -182,7 +182,10 @@ reconvergence pessimism removed), so the 5% derate acts on about 510 ps of
 launch and 620 ps of capture latency, most of it the delay stages that the
 north drift called for. The groups' split by corner comes from balancing a
 wire drift with cell stages, and it sets the port register skew. It is
-probably also behind the hold misses at the ports, since the port budgets
-count from the one register nearest the mean arrival, and the registers of
-a split group stand up to 30 ps from it; this was not traced. No timing
+also behind the hold misses at the ports, since the port budgets count
+from the one register nearest the mean arrival. In the worst one at FF,
+``frag1_quad[5]`` counts from ``u_port1/subpass_rsp_data[20]`` in group
+2_north, clocked at 428 ps (early derate), and is captured in group 3_north
+at 547 ps (late derate), so 106 ps of input path with hold buffers miss by
+27.8 ps. Only this path was traced. No timing
 ECO was run on the routed top.
