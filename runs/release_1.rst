@@ -1,6 +1,6 @@
-===============================================
+================================================
  Run C1: make signoff from an empty build folder
-===============================================
+================================================
 
 1  What was run
 ===============
