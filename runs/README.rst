@@ -15,33 +15,33 @@ Runs S3 and S4 came from scratch folders with one synthesis setting changed.
 Runs C1 and C4 are ``make signoff`` from an empty build folder. The C rows
 give the slice's sign-off figures, and the top of run C4 is T19.
 
-===  =====  ==================  ========  ========  =========  ========  ===  =========  =============
-run  level  stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  die (um2)  record
-===  =====  ==================  ========  ========  =========  ========  ===  =========  =============
-S1   slice  placement           -326.6    -82.8     n/a        n/a       n/a  n/a        slice_place_1
-S2   slice  placement           -330.8    -62.1     n/a        n/a       n/a  n/a        slice_place_1
-S3   slice  placement           -306.8    -63.1     n/a        n/a       n/a  n/a        slice_place_1
-S4   slice  placement           -341.3    -64.2     n/a        n/a       n/a  n/a        slice_place_1
-S5   slice  placement           -197.3    -4.57     +4.2       n/a       n/a  10,905     slice_place_1
-S6   slice  placement           -82.9     -19.98    +20.0      n/a       n/a  11,253     slice_place_2
-S7   slice  placement, repair   -0.26     -0.0003   +19.8      n/a       n/a  11,310     slice_place_2
-S8   slice  placement, repair   -1.98     -0.0062   +19.7      n/a       n/a  11,310     slice_place_2
-S9   slice  GDS                 -1.50     -0.0022   +7.27      0         0    11,310     slice_route_1
-S10  slice  GDS, timing ECO     +2.24     0.00      +6.07      0         0    11,310     slice_eco_1
-T5   top    placement, repair   -59.7     -2.94     n/a        n/a       n/a  n/a        top_place_1
-T7   top    placement, repair   0.00      0.00      +13.8      n/a       n/a  149,213    top_place_1
-T11  top    clock tree          n/a       n/a       n/a        n/a       n/a  149,213    top_route_1
-T12  top    clock tree, fail    -97.6     n/a       -52.6      n/a       n/a  149,213    top_route_1
-T13  top    global route        -189.4    -102.5    n/a        0         n/a  149,213    top_route_1
-T14  top    global route, stop  -257.3    -569.4    -242.8     0         n/a  149,213    top_route_2
-T15  top    global route        -137.6    -203.5    +0.11      0         n/a  149,213    top_route_2
-T15  top    GDS, sign-off       -86.75    -64.11    -33.5      0         fail 149,210    top_route_3
-C1   slice  GDS, sign-off       +6.1      0.00      +6.1       0         0    11,310     release_1
-C3   slice  GDS, sign-off       +6.1      0.00      +6.1       0         0    11,310     release_1
-T18  top    clock tree, open    n/a       n/a       n/a        n/a       n/a  149,210    top_route_3
-C4   slice  GDS, sign-off       +6.1      0.00      +6.1       0         0    11,310     top_route_4
-T19  top    global route        -59.6     -17.8     +10.0      0         n/a  149,212    top_route_4
-T19  top    GDS, sign-off       -73.2     -12.27    -27.8      0         pass 149,212    top_route_4
-T20  top    global route        -89.1     -35.1     +10.0      0         n/a  149,212    top_route_4
-===  =====  ==================  ========  ========  =========  ========  ===  =========  =============
+===  =====  ==================  ========  ========  =========  ========  ====  =========  =============
+run  level  stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC   die (um2)  record
+===  =====  ==================  ========  ========  =========  ========  ====  =========  =============
+S1   slice  placement           -326.6    -82.8     n/a        n/a       n/a   n/a        slice_place_1
+S2   slice  placement           -330.8    -62.1     n/a        n/a       n/a   n/a        slice_place_1
+S3   slice  placement           -306.8    -63.1     n/a        n/a       n/a   n/a        slice_place_1
+S4   slice  placement           -341.3    -64.2     n/a        n/a       n/a   n/a        slice_place_1
+S5   slice  placement           -197.3    -4.57     +4.2       n/a       n/a   10,905     slice_place_1
+S6   slice  placement           -82.9     -19.98    +20.0      n/a       n/a   11,253     slice_place_2
+S7   slice  placement, repair   -0.26     -0.0003   +19.8      n/a       n/a   11,310     slice_place_2
+S8   slice  placement, repair   -1.98     -0.0062   +19.7      n/a       n/a   11,310     slice_place_2
+S9   slice  GDS                 -1.50     -0.0022   +7.27      0         0     11,310     slice_route_1
+S10  slice  GDS, timing ECO     +2.24     0.00      +6.07      0         0     11,310     slice_eco_1
+T5   top    placement, repair   -59.7     -2.94     n/a        n/a       n/a   n/a        top_place_1
+T7   top    placement, repair   0.00      0.00      +13.8      n/a       n/a   149,213    top_place_1
+T11  top    clock tree          n/a       n/a       n/a        n/a       n/a   149,213    top_route_1
+T12  top    clock tree, fail    -97.6     n/a       -52.6      n/a       n/a   149,213    top_route_1
+T13  top    global route        -189.4    -102.5    n/a        0         n/a   149,213    top_route_1
+T14  top    global route, stop  -257.3    -569.4    -242.8     0         n/a   149,213    top_route_2
+T15  top    global route        -137.6    -203.5    +0.11      0         n/a   149,213    top_route_2
+T15  top    GDS, sign-off       -86.75    -64.11    -33.5      0         fail  149,210    top_route_3
+C1   slice  GDS, sign-off       +6.1      0.00      +6.1       0         0     11,310     release_1
+C3   slice  GDS, sign-off       +6.1      0.00      +6.1       0         0     11,310     release_1
+T18  top    clock tree, open    n/a       n/a       n/a        n/a       n/a   149,210    top_route_3
+C4   slice  GDS, sign-off       +6.1      0.00      +6.1       0         0     11,310     top_route_4
+T19  top    global route        -59.6     -17.8     +10.0      0         n/a   149,212    top_route_4
+T19  top    GDS, sign-off       -73.2     -12.27    -27.8      0         pass  149,212    top_route_4
+T20  top    global route        -89.1     -35.1     +10.0      0         n/a   149,212    top_route_4
+===  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 
