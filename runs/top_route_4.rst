@@ -109,6 +109,11 @@ synthesized cells, a die of 149,212 um2, 687,011 um of wire and 251.9 mW.
 The slice's sign-off run in C4 ended ``SIGNOFF PASS`` (28 passed) with the
 figures of runs S10 and C3.
 
+With the three rows removed, a second whole run of the top's sign-off on
+the same build ended::
+
+    SIGNOFF OPEN tbu_top (not signed off): 26 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
 4  Flat timing and own checks
 =============================
 

@@ -15,9 +15,11 @@ at 107.136 x 105.570 um (11,310 um2). The slice is routed to GDS, repaired
 by a scripted timing ECO, and its whole sign-off run gives `SIGNOFF PASS`
 (runs S10 and C4). `make signoff` has run through from an empty `build/`
 (run C4): the slice passed, and the top, routed to GDS with no routing
-violations (run T19), gave `SIGNOFF FAIL` with only open items left. These
-are setup at SS from the slices' resolve data into the collector, hold at
-the ports, slew on 37 pins, the top's VDD drop and port register skew.
+violations (run T19), gave `SIGNOFF FAIL` only on pending rows that had
+nothing left under them. With those rows removed, a second run gives
+`SIGNOFF OPEN` (26 passed). The open items are setup at SS from the slices'
+resolve data into the collector, hold at the ports, slew on 37 pins, the
+top's VDD drop and port register skew.
 Flat timing across both levels fails on the same paths. `signoff/pending`
 lists every open item with its figure.
 
