@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline frozen at RTL freeze from 52% utilization: 107.136 x 105.570 um
+[[goal]]
+figure = "die_area_um2"
+max = 11311
