@@ -827,6 +827,36 @@ stage has +307.7 ps at SS on the placed slice (run S8) and +311.2 ps on the
 routed slice with its extracted SPEF (run S9). The 52%
 utilization leaves room near the stage for the new cells.
 
+The change is kept as two patches in ``eco/`` that ``make eco-src`` applies to
+a copy of the sources under ``build/eco/src``. The RTL patch replaces the body
+of ``tbu_unorm`` only, with its ports and registers unchanged. It forms the
+exact product x (2^n - 1), takes the quotient and the round bit at the
+input's exponent, and takes the sticky bit from the significand, which has
+the same trailing zeros as the product because 2^n - 1 is odd. The test
+patch gives the reference model the new rule and moves the ``conversion``
+run's step values to the rounding boundaries.
+
+The only exact tie among FP16 inputs is 0.5 (0x3800), and its floor is odd
+at every width (511.5, 127.5 and 1.5), so it rounds up. Round half up
+therefore gives the same result as ties to even for every FP16 input, and
+no directed tie with an even floor exists. Every NaN, quiet or signalling,
+packs as zero, where the frozen design saturated a positive NaN.
+
+``make eco-bench`` runs the ECO's checks, which are listed below.
+
+=====================  =======================================================================
+check                  contents
+=====================  =======================================================================
+``eco-unit``           unit testbench of ``tbu_unorm`` at both parameter sets of the packer lane,
+                       every one of the 65,536 FP16 inputs at 10, 8 and 2 bits against the
+                       patched model, and 31 named cases with typed-in results (zeros,
+                       denormals, first steps, the tie and its neighbours, values just under
+                       1.0, infinities, quiet and signalling NaN)
+``eco-top-bench``      the twelve runs of the top testbench on the patched RTL and model
+``eco-mutants``        the unit testbench against the frozen module and 11 mutants of the
+                       rounding (``tests/cases/eco_unorm``), each of which must fail
+=====================  =======================================================================
+
 12  Verification
 ================
 
