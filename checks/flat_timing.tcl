@@ -101,7 +101,24 @@ foreach {name value} [list SIGNOFF_MODE func SIGNOFF_CORNER $corner SIGNOFF_ROLE
   set ::env($name) $value
 }
 set ::clock_tree_built 1
+
+# The port budgets count from the mean clock arrival at the top's own
+# registers, as at sign-off, where the slices are macros. The slice
+# registers are kept out of that mean while the constraints are read,
+# because they would move it by about 10 ps at FF.
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  set found {}
+  foreach object [::sta::all_registers_flat {*}$args] {
+    if {[lsearch -exact $::slices [lindex [split [get_full_name $object] /] 0]] < 0} {
+      lappend found $object
+    }
+  }
+  return $found
+}
 source $sdc_file
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
 
 foreach clock [all_clocks] {
   set_propagated_clock $clock
