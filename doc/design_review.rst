@@ -28,10 +28,10 @@ R1   serious   The quad field ``{qy, qx[4:3],  Quad field ``{qx[0], qy[3:0],   `
                port 0 overwrote quad (1, 2)
                and half of every odd slice's
                SRAM went unused.
-R2   serious   Partial, full, partial writes   Every write replaces the kept   ``+test=ordering``,
-               to one word: the second         word, which is matched on       ``tbu_bank`` model. The
-               partial merged into the first   buffer and address. The bank    match against W is not yet
-               partial's kept word and lost    model added that the match is   covered by a bench run.
+R2   serious   Partial, full, partial writes   Every write replaces the kept   ``+test=ordering``, slice
+               to one word: the second         word, which is matched on       testbench
+               partial merged into the first   buffer and address. The bank    ``+test=merges``,
+               partial's kept word and lost    model added that the match is   ``tbu_bank`` model
                the full write. A kept word of  against the word in W.
                one buffer could merge into
                the other.

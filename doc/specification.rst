@@ -882,9 +882,11 @@ run                    contents
 ``reset_core``         ``rst_n`` alone in mid-traffic, slices gated, first access
 ``reset_axi``          ``aresetn`` alone in mid-traffic, first access
 ``ordering``           write and read in one cycle, write-read-write, partial-full-partial merges
-                       in every slice and both buffers, zero-mask words, tile change behind a read,
-                       forwarding rate, forwarding beside reads in every bank, partial then full
-                       writes
+                       in every slice and both buffers, the same to one word of each bank accepted
+                       in three consecutive cycles (the second partial write meets the full one in
+                       W), zero-mask words, tile change behind a read, forwarding rate, forwarding
+                       beside reads in every bank, partial then full writes, a partial write after
+                       each buffer switch to the word last merged in the other buffer
 ``tiles``              beats held before a tile, ignored ``tile_done``, drain in mid-stream and with
                        both slices of a port retiring together, every slice drained in both
                        buffers with reads waiting at ``tile_done``, drain time, resolve order
@@ -906,13 +908,59 @@ figure                      measured  run
 ``resolve_cycles``          256       ``+test=resolve``
 ==========================  ========  ===============================================
 
-The slice's mutants are caught 27 of 30 and 15 of 20 in control. The
-survivors, traced by reading the RTL, change nothing at the top's pins as
-far as that tracing goes: a clock gate held open (an SRAM gate, and the
-slice's root gate through ``input_busy``), extra SRAM reads whose data no
-stage takes, ``retire_entry`` loading while ``retire_valid`` is low, and
-``wr_ready`` ungated by a reset that the port's own station already covers.
-The last two would need a bench with the slice alone.
+A second testbench, ``tbu_slice_tb``, drives one slice at its own pins and
+checks it against the same model. It covers what the top never shows at the
+slice's pins, and it counts in the slice's sign-off only. Its three runs,
+which pass on the RTL, are:
+
+===========  ===============================================================================
+run          contents
+===========  ===============================================================================
+``merges``   partial, full and partial writes to one word in three consecutive cycles, in
+             every bank of both buffers; a full write of one buffer, a partial write of the
+             other and a partial write of the first to one word, back to back (section 3.6);
+             a partial write to the word that the other buffer's partial write left in the
+             kept register
+``resolve``  resolve reads of buffer 0 every other cycle beside writes to buffer 1, then
+             spaced reads, with ``res_data`` checked in its valid cycle and held until the
+             next beat
+``reset``    ``rst_n`` low for 8 to 10 cycles in a write stream, three times, with
+             ``wr_ready`` low from the first edge with ``rst_n`` low until it rises, a beat
+             offered through the reset, and reads of both buffers afterwards
+===========  ===============================================================================
+
+The function checks of ``make bench`` catch 27 of the slice's 30 mutants and
+16 of 20 in control with both testbenches, where the top's testbench alone
+catches 26 and 15. The slice's testbench adds ``res_data`` out of step with
+``res_data_valid`` (``+test=resolve``) and ``wr_ready`` high in reset
+(``+test=reset``). At a release only the top's testbench counts, against
+bars of 26 and 14. Slice line and branch coverage stay at 99.6% and 99.3%.
+The top's mutants are all caught, 30 of 30 and 20 of 20.
+
+All but one of the slice's survivors change only the enable of an SRAM or a
+clock gate, and no pin of the slice. The mutant flow reads the RTL without
+its assertions, so an assertion on those enables would not catch them either.
+The survivors are:
+
+==============================================  ===============================================
+change                                          effect
+==============================================  ===============================================
+SRAM clock-gate enable held high                the SRAM is clocked while its chip enable is
+                                                low, which reads and writes nothing
+SRAM clock gate not forced on in reset          the SRAM misses clock edges in reset, when its
+                                                chip enable is low anyway
+root clock gate held open (``input_busy``       gated stages are clocked while idle, and each
+held high)                                      holds its value by its own enable
+merge read held on, resolve read enabled in     extra SRAM reads, whose data no stage takes
+the other buffer, SRAM enable held on
+``retire_entry`` loading without                after a core reset drops a write in W,
+``retire_valid``                                ``retire_entry`` shows its entry while
+                                                ``retire_valid`` is low
+==============================================  ===============================================
+
+Section 10 does not state that ``retire_entry`` holds between
+``retire_valid`` pulses, and the top reads it only with ``retire_valid``, so
+no testbench checks it and the last survivor stays.
 
 The project's own scripts add a scan shift simulation through every chain, a
 four-state reset simulation, and the flat timing run across both levels with
@@ -962,7 +1010,10 @@ variant                       change                                     error
 without the fix it stalls behind every full write. The counterexamples are
 cases of ``+test=ordering``, except that of ``messages_no_close``, which
 ``+test=tiles`` covers together with the early drain. The F1, P2, P3 sequence
-of section 3.6 is covered by ``tbu_bank`` only. No bench run can reach it,
-because a slice sees the beats of one port in acceptance order, and buffer 1
-cannot render again while a write of the following buffer 0 tile is still in
-its bank stage.
+of section 3.6 cannot arise at the top's pins, because a slice sees the beats
+of one port in acceptance order, and buffer 1 cannot render again while a
+write of the following buffer 0 tile is still in its bank stage. The slice's
+testbench drives it at the slice's pins in ``+test=merges``. The two bank
+variants are also made as patches of the bank controller's RTL, which the
+slice's sign-off applies to a copy as faults, and ``+test=ordering`` must fail
+on each.

@@ -1666,6 +1666,56 @@ module tbu_tb;
     wait_core_quiet(1);
   endtask
 
+  // Partial, full and partial writes to one word, accepted in consecutive
+  // cycles, so that the second partial write is in the bank stage while the
+  // full write is in W. Each word is a pixel of attachment 0, so one bank
+  // takes part, and every bank of every slice is used in turn.
+  task automatic full_between_partials();
+    int unsigned first_tags [PORTS];
+    int unsigned last_tags [PORTS];
+    longint      span;
+    bit [6:0]    quad;
+
+    for (int s = 0; s < 2; s++) begin
+      quad = stimulus.spread_quad(s);
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          first_tags[p] = stimulus.write_random(p, quad, 0, 1'b0, 16'h0001 << (4 * pixel));
+          void'(stimulus.write_random(p, quad, 0, 1'b0, 16'h000F << (4 * pixel)));
+          last_tags[p]  = stimulus.write_random(p, quad, 0, 1'b0, 16'h0002 << (4 * pixel));
+        end
+        for (int p = 0; p < PORTS; p++)
+          wait_port_written(p);
+        for (int p = 0; p < PORTS; p++) begin
+          span = write_accepted[last_tags[p]] - write_accepted[first_tags[p]];
+          if (span != 2)
+            fail($sformatf("partial, full, partial to bank %0d of slice %0d were accepted over %0d cycles, not 3",
+                           pixel, 2 * p + s, span + 1));
+          void'(stimulus.read(p, quad, 0, 1'b0));
+        end
+        wait_core_quiet(1);
+      end
+    end
+  endtask
+
+  // The first write to each slice is a partial one to the address that the
+  // slice last wrote, with a partial write, in the other buffer.
+  task automatic merge_after_switch(int buffer, bit [15:0] mask);
+    bit [6:0] quad;
+
+    if (model.render_buffer() != buffer)
+      fail($sformatf("the tile renders in buffer %0d, not %0d", model.render_buffer(), buffer));
+    for (int p = 0; p < PORTS; p++)
+      for (int s = 0; s < 2; s++) begin
+        quad = stimulus.spread_quad(4 + s);
+        void'(stimulus.write_random(p, quad, 1, 1'b0, mask));
+        void'(stimulus.read(p, quad, 1, 1'b0));
+        for (int i = 0; i < 4; i++)
+          void'(stimulus.read(p, quad, i, 1'b1));
+      end
+    wait_core_quiet(2);
+  endtask
+
   // One quad in each slice, so that every bank controller forwards
   task automatic merge_every_slice();
     for (int p = 0; p < PORTS; p++)
@@ -1840,6 +1890,7 @@ module tbu_tb;
 
     // partial, full, partial in buffer 0
     merge_every_slice();
+    full_between_partials();
 
     // back-to-back partial writes to one word at full rate
     forwarding_rate();
@@ -1921,24 +1972,24 @@ module tbu_tb;
     for (int i = 0; i < 4; i++)
       void'(stimulus.read(3, quad, i, 1'b1));
     wait_core_quiet(2);
+    full_between_partials();
     merge_every_slice();
     finish_tile();
     wait_resolved(1);
 
-    // tile 2 in buffer 0: the first write to each slice is a partial one to
-    // the address that the slice last wrote in buffer 1
+    // tile 2 in buffer 0 and tile 3 in buffer 1, each opening on the last
+    // merge of the other buffer. Tile 3 starts before tile 2 has resolved,
+    // since a start with both buffers free takes buffer 0. The two tiles
+    // write other channels, so that a merge into the wrong buffer's word in
+    // tile 2 is not undone by the same mistake in tile 3.
     start_tile();
-    for (int p = 0; p < PORTS; p++)
-      for (int s = 0; s < 2; s++) begin
-        quad = stimulus.spread_quad(4 + s);
-        void'(stimulus.write_random(p, quad, 1, 1'b0, 16'h2222));
-        void'(stimulus.read(p, quad, 1, 1'b0));
-        for (int i = 0; i < 4; i++)
-          void'(stimulus.read(p, quad, i, 1'b1));
-      end
-    wait_core_quiet(2);
+    merge_after_switch(0, 16'h2222);
     finish_tile();
-    wait_resolved(3);
+    wait_resolved(2);
+    start_tile();
+    merge_after_switch(1, 16'h1111);
+    finish_tile();
+    wait_resolved(4);
   endtask
 
   // ==========================================================================
