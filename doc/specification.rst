@@ -348,12 +348,40 @@ different banks of the buffer in resolve.
 The slice's resolve latency is fixed at 3 cycles. The collector sends requests
 to four slices at a time and holds one credit for each beat between request
 and handshake. A request takes a credit, and the beat's handshake returns it
-in the next cycle. The slices' ``res_data_valid`` outputs are registered on
-arrival, and the FIFO takes the beat in the next cycle from ``res_data``, which
-a slice holds until its next read, at least two cycles later. The round trip
-(request register, 3 cycles in the slice, arrival register, output register
-and credit update) is 7 cycles, so 7 credits, a 6-entry FIFO and the output
-register keep the stream at one beat a cycle while ``resolve_ready`` is high.
+in the next cycle. Requests and data pass a register station beside each
+slice (section 6.1), one cycle each way. The stations' ``res_data_valid``
+outputs are registered again on arrival, and the FIFO takes the beat in the
+next cycle from the stations' ``res_data``. A slice holds ``res_data`` until
+its next read, at least two cycles later, so its station does as well. A
+request made in cycle r passes these stages:
+
+=====  ================  ==========================================================
+cycle  unit              work in the cycle
+=====  ================  ==========================================================
+r      collector         credit taken, request register loaded
+r+1    request station   request crosses the band to the slice
+r+2    slice             ``res_valid`` at the slice pins, input register
+r+3    slice             bank read
+r+4    slice             read data, output register loaded
+r+5    slice             ``res_data_valid`` and ``res_data`` at the slice pins
+r+6    data station      beat crosses the band to the collector
+r+7    collector         arrival register, FIFO write
+r+8    collector         output register, handshake at the pins with
+                         ``resolve_ready`` high
+r+9    collector         returned credit usable by a request
+=====  ================  ==========================================================
+
+The round trip is therefore 9 cycles, so 9 credits, an 8-entry FIFO and the
+output register keep the stream at one beat a cycle while ``resolve_ready``
+is high. Under backpressure, once the first beat is valid, every cycle with
+``resolve_ready`` high transfers a beat until the tile ends.
+
+The first request goes out in the first cycle of the buffer's resolve state,
+in which ``resolve_start`` reaches the collector, so the first beat is valid
+at the pins 8 cycles later. Every credit is back by then, because a buffer
+enters resolve only after the tile before it has finished. Counted as in the
+Lempa-TBU Interface, section 5, from the latest of the events that end
+drain, the first beat comes 11 cycles later, against a bound of 12.
 
 3.5  Order in a port
 --------------------
@@ -488,7 +516,27 @@ asynchronous reset. Every ready and every outgoing valid of a domain is ANDed
 with the synchronizer output, not that of a later station, so no transfer is
 accepted at the first edge of a reset. In the core the synchronizer output
 passes one station for each slice, each port, tile control and the collector,
-so all of them enter and leave reset at the same edge. The AXI block is reset
+so all of them enter and leave reset at the same edge.
+
+The core pins are spread over the whole die, so ``rst_n`` feeds six
+synchronizers of the same design, and each AND gate takes the copy placed
+next to its pins:
+
+=========================  =============================================  ===========
+synchronizer               drives                                         placed
+=========================  =============================================  ===========
+``u_core_reset_sync``      the stations of the slices, ports, tile        by placer
+                           control and collector
+``u_portI_reset_sync``     the readies and ``subpassI_rsp_valid`` of      top row
+                           core port I
+``u_south_reset_sync``     ``resolve_valid``, ``tile_start_ready`` and    bottom row
+                           ``tile_done_ready``
+=========================  =============================================  ===========
+
+All copies assert at once, without a clock edge. Their releases can differ by
+one edge when ``rst_n`` rises close to a clock edge. This is harmless, because
+the registers behind the gates stay low until the stations release their
+blocks, one edge after ``u_core_reset_sync``. The AXI block is reset
 straight from its synchronizer. Every clock-gate enable is forced on while its
 domain's reset is asserted, so gated logic sees the reset.
 
@@ -517,19 +565,31 @@ The row of slices is at most ``8 x 104.9 + 7 x 12 = 923.2`` um long. Buffered
 top-level wire is taken as about 80 ps for 120 um at the slow corner. The
 longest paths then come out as follows (estimates):
 
-=============  =========================  =====================================  ======  ======
-path           from                       to                                     length  wire
-=============  =========================  =====================================  ======  ======
-write, read    port registers             pins of the farther slice of the pair  120 um  80 ps
-resolve data   pins of slices 0 and 7     collector                              410 um  275 ps
-settings       tile control               format pins of slices 0 and 7          460 um  310 ps
-configuration  registers at the west end  tile control                           460 um  310 ps
-=============  =========================  =====================================  ======  ======
+================  ==============================  =====================================  ======  ======
+path              from                            to                                     length  wire
+================  ==============================  =====================================  ======  ======
+write, read       port registers                  pins of the farther slice of the pair  120 um  80 ps
+resolve requests  collector                       stations at slices 0 and 7             410 um  275 ps
+resolve data      stations at slices 0 and 7      collector                              410 um  275 ps
+settings          tile control                    format pins of slices 0 and 7          460 um  310 ps
+configuration     registers at the west end       tile control                           460 um  310 ps
+================  ==============================  =====================================  ======  ======
 
-All of them fit the slice budgets of section 10 or one ``clk`` period. The
-narrow control along the bands passes register stations all the same
-(sections 4 and 5.2), which the placer puts along these paths. The stations
-have no reset, because their sources stay in reset for longer than a cycle.
+All of them fit one ``clk`` period or, where they end at a slice, the slice
+budgets of section 10. The narrow control along the bands passes register
+stations all the same (sections 4 and 5.2), which the placer puts along
+these paths. The stations have no reset, because their sources stay in reset
+for longer than a cycle.
+
+The resolve requests and data first ran straight between the collector and
+the slice pins, within the slice budgets on paper. In the routed top's
+sign-off (run C4) the slice took 512 ps of the period to its ``res_data`` pin,
+clock tree included, and the wire across the band to the collector 305 ps
+more, for -73.2 ps of slack. In the flat timing run of the same build the
+requests the other way, from the collector to slice 7, missed by 76.8 ps.
+Each slice therefore has a station of its own for its requests (11 bits) and
+one for its data (65 bits), and every resolve path ends at a station beside
+its slice (section 3.4).
 
 6.2  Slice
 ----------
@@ -575,6 +635,11 @@ unit                   change                                                   
 =====================  =========================================================  ==========================================================
 resolve collector      ``res_data_valid`` registered on arrival, one more         top at global routing, slow corner (run T15):
                        credit and FIFO entry (section 3.4)                        ``u_slice7/res_data_valid`` to ``fifo_last[1]``, -114.4 ps
+top, resolve           a station for every slice's resolve requests and data,     setup at SS on the slices' ``res_data`` into the collector
+collector              9 credits and an 8-entry FIFO, first request at            in the routed top's sign-off, run C4, -73.2 ps
+                       ``resolve_start`` (sections 3.4 and 6.1)
+top                    ``u_south_reset_sync`` for the resolve and tile pins       output budget of ``resolve_valid`` in the same sign-off
+                       (section 5.2)                                              (run C4), -19.6 ps from ``u_core_reset_sync``
 =====================  =========================================================  ==========================================================
 
 Above about 5,770 um2 of cells the height would reach its limit and the pair channels
@@ -792,7 +857,10 @@ reach packer stage 1.
 about 25 ps of setup reach 832 ps, about 77 ps inside the period. The other
 outputs go to registers with little logic before them. From 300 ps, the
 longest (resolve data over 410 um, about 275 ps), 30 ps of skew, 27 ps of
-uncertainty and 25 ps of setup reach about 657 ps. The minimum delays are 0
+uncertainty and 25 ps of setup reach about 657 ps. In the routed top the
+resolve wire took 305 ps and the collector's select more, so the resolve
+outputs now end at a station beside the slice (section 6.1), and the longest
+output wire is that of ``rsp_data`` to its port. The minimum delays are 0
 ps, which the flat timing run checks against the measured skew. The slice's
 constraints add its mean insertion delay to these figures once its clock tree
 exists.

@@ -1,33 +1,26 @@
 # ============================================================================
-# synchronizers.tcl    Port reset synchronizers fixed above their ports
+# synchronizers.tcl    Pin reset synchronizers fixed beside their pins
 # ============================================================================
 
 # Each core port gates its readies and valids at the north edge from its
 # own synchronizer within the cycle. The synchronizer's cells are fixed in
 # the top row over the channel between the port's two slices, so that no
-# gate is more than half a slice pair away. Their input, rst_n, has most of
-# a period to spare. Fences would serve as well, but the detailed improver
-# and check_placement both stop on them (DPL-0400 and a range error).
+# gate is more than half a slice pair away. The resolve and tile pins on the
+# south edge have one more in the bottom row. Their input, rst_n, has most
+# of a period to spare. Fences would serve as well, but the detailed
+# improver and check_placement both stop on them (DPL-0400 and a range
+# error).
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
-set top_row ""
+set top_row    ""
+set bottom_row ""
 foreach row [$block getRows] {
-  if {$top_row eq "" || [[$row getBBox] yMin] > [[$top_row getBBox] yMin]} {
+  set row_y [[$row getBBox] yMin]
+  if {$top_row eq "" || $row_y > [[$top_row getBBox] yMin]} {
     set top_row $row
   }
-}
-set row_box    [$top_row getBBox]
-set row_x      [$row_box xMin]
-set row_y      [$row_box yMin]
-set site_width [[$top_row getSite] getWidth]
-
-# Taps and endcaps already stand in the row.
-set taken {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$inst isPlaced] && [$box yMin] < [$row_box yMax] && [$box yMax] > $row_y} {
-    lappend taken [list [$box xMin] [$box xMax]]
+  if {$bottom_row eq "" || $row_y < [[$bottom_row getBBox] yMin]} {
+    set bottom_row $row
   }
 }
 
@@ -46,11 +39,25 @@ proc free_spot {x width taken} {
   return $x
 }
 
-for {set port 0} {$port < 4} {incr port} {
-  set name  u_port${port}_reset_sync
+# The cells stand side by side about x, or from x eastwards for the edge
+# "west", each moved east past the taps, endcaps and cells already in the
+# row.
+proc fix_in_row {name x row {align centre}} {
+  set block      [ord::get_db_block]
+  set dbu        [$block getDbUnitsPerMicron]
+  set row_box    [$row getBBox]
+  set row_x      [$row_box xMin]
+  set row_y      [$row_box yMin]
+  set site_width [[$row getSite] getWidth]
+
+  set taken {}
   set cells {}
   set width 0
   foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isPlaced] && [$box yMin] < [$row_box yMax] && [$box yMax] > $row_y} {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
     if {[string match $name/* [$inst getName]]} {
       lappend cells $inst
       incr width [[$inst getMaster] getWidth]
@@ -60,19 +67,41 @@ for {set port 0} {$port < 4} {incr port} {
     utl::error FLW 951 "no instance of $name to place"
   }
 
-  set west   [[$block findInst u_slice[expr {2 * $port}]] getBBox]
-  set east   [[$block findInst u_slice[expr {2 * $port + 1}]] getBBox]
-  set centre [expr {([$west xMax] + [$east xMin]) / 2}]
-  set x [expr {$row_x + (($centre - $width / 2 - $row_x) / $site_width) * $site_width}]
+  set start $x
+  if {$align eq "centre"} {
+    set start [expr {$x - $width / 2}]
+  }
+  set x [expr {$row_x + (($start - $row_x) / $site_width) * $site_width}]
   foreach inst $cells {
     set cell_width [[$inst getMaster] getWidth]
     set x [free_spot $x $cell_width $taken]
     place_inst -name [$inst getName] \
       -location [list [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}]] \
-      -orientation [$top_row getOrient] -status FIRM
+      -orientation [$row getOrient] -status FIRM
     lappend taken [list $x [expr {$x + $cell_width}]]
     set x [expr {$x + $cell_width}]
   }
-  utl::info FLW 952 [format "%s: %d cells fixed in the top row at x %.1f um" \
-    $name [llength $cells] [expr {double($centre) / $dbu}]]
+  utl::info FLW 952 [format "%s: %d cells fixed in row %s from x %.1f um" \
+    $name [llength $cells] [$row getName] [expr {double($start) / $dbu}]]
 }
+
+# ----------------------------------------------------------------------------
+# North: core ports
+# ----------------------------------------------------------------------------
+
+for {set port 0} {$port < 4} {incr port} {
+  set west [[$block findInst u_slice[expr {2 * $port}]] getBBox]
+  set east [[$block findInst u_slice[expr {2 * $port + 1}]] getBBox]
+  fix_in_row u_port${port}_reset_sync [expr {([$west xMax] + [$east xMin]) / 2}] $top_row
+}
+
+# ----------------------------------------------------------------------------
+# South: resolve stream and tile scheduler
+# ----------------------------------------------------------------------------
+
+# The cells start at the west edge of slice 4, between the resolve pins
+# about the centre and the tile pins under slice 4. The clock pin may lie
+# up to 2 um east of the centre, and the clock tree script later fixes the
+# clock root under it without looking for other cells, so the cells keep
+# east of that window.
+fix_in_row u_south_reset_sync [[[$block findInst u_slice4] getBBox] xMin] $bottom_row west

@@ -32,11 +32,11 @@ module tbu_resolve_collector
 );
 
   // A request takes a credit, and the handshake of its beat gives it back
-  // in the next cycle. The loop is the request register, the slice latency,
-  // the arrival register, the output register and the credit update, seven
-  // cycles, so seven beats of storage (FIFO and output register) keep one
-  // beat a cycle flowing.
-  localparam int CREDITS = SLICE_RESOLVE_LATENCY + 4;
+  // in the next cycle. The loop is the request register, the request
+  // station, the slice latency, the data station, the arrival register, the
+  // output register and the credit update, nine cycles, so nine beats of
+  // storage (FIFO and output register) keep one beat a cycle flowing.
+  localparam int CREDITS = SLICE_RESOLVE_LATENCY + 6;
   localparam int FIFO_DEPTH = CREDITS - 1;
   localparam int CREDIT_WIDTH = $clog2(CREDITS + 1);
   localparam int POINTER_WIDTH = $clog2(FIFO_DEPTH);
@@ -79,7 +79,12 @@ module tbu_resolve_collector
 
   // Beat n is row n[7:3], column k = n[2:0]. Even k reads slices 0 to 3,
   // odd k slices 4 to 7.
-  assign request = active_q & (credits_q != '0);
+  //
+  // The first request goes out in the cycle of resolve_start, not a cycle
+  // later, to win back one of the two cycles that the stations add before
+  // the first beat. Every credit has returned by then, because a tile enters
+  // resolve only after the one before it has finished.
+  assign request = (active_q | resolve_start) & (credits_q != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -131,9 +136,10 @@ module tbu_resolve_collector
 
   // The valids are registered before they are decoded into the FIFO write
   // enables, because their OR from both ends of the row did not fit in one
-  // cycle with the decode. The data is taken from the slices one cycle after
-  // it arrived. A slice is read at most every other cycle, since the beats
-  // alternate between the columns, and holds res_data until its next read.
+  // cycle with the decode. The data is taken from the stations one cycle
+  // after it arrived. A slice is read at most every other cycle, since the
+  // beats alternate between the columns, and holds res_data until its next
+  // read, so its station holds it as long.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrival_valid_q <= '0;

@@ -141,6 +141,8 @@ module tbu_top
   logic [7:0][2:0]   slice_retire_entry;
   logic [7:0]        slice_res_data_valid;
   logic [7:0][63:0]  slice_res_data;
+  logic [7:0]        station_res_data_valid;
+  logic [7:0][63:0]  station_res_data;
 
   // Tile control and ports
   logic              render_valid;
@@ -175,6 +177,11 @@ module tbu_top
   logic [4:0]        res_row;
   logic [1:0]        res_column;
   logic [1:0]        res_attachment;
+  logic [7:0]        station_res_valid;
+  logic [7:0]        station_res_buffer;
+  logic [7:0][4:0]   station_res_row;
+  logic [7:0][1:0]   station_res_column;
+  logic [7:0][1:0]   station_res_attachment;
 
   // Status
   logic [1:0]        buffer0_state;
@@ -238,6 +245,18 @@ module tbu_top
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .rst_n_sync (port_rst_n_sync[3])
+  );
+
+  // The resolve and tile pins on the south edge get their own copy in the
+  // same way, so that their gates need not wait for the core
+  // synchronizer's output to cross the die.
+  logic south_rst_n_sync;
+
+  tbu_reset_sync u_south_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (south_rst_n_sync)
   );
 
   tbu_reset_sync u_axi_reset_sync (
@@ -449,6 +468,138 @@ module tbu_top
     .q   ({config_format, config_attachment})
   );
 
+  // Resolve requests to each slice and its data back. A station stands at
+  // every slice, so that no resolve path crosses more than half the row in
+  // one cycle. The slices beside the collector get theirs as well, so that
+  // the four slices of a beat still arrive together.
+  tbu_station #(
+    .WIDTH (11)
+  ) u_request_station_slice0 (
+    .clk (clk),
+    .d   ({res_valid[0], res_buffer, res_row, res_column, res_attachment}),
+    .q   ({station_res_valid[0], station_res_buffer[0], station_res_row[0], station_res_column[0], station_res_attachment[0]})
+  );
+
+  tbu_station #(
+    .WIDTH (11)
+  ) u_request_station_slice1 (
+    .clk (clk),
+    .d   ({res_valid[1], res_buffer, res_row, res_column, res_attachment}),
+    .q   ({station_res_valid[1], station_res_buffer[1], station_res_row[1], station_res_column[1], station_res_attachment[1]})
+  );
+
+  tbu_station #(
+    .WIDTH (11)
+  ) u_request_station_slice2 (
+    .clk (clk),
+    .d   ({res_valid[2], res_buffer, res_row, res_column, res_attachment}),
+    .q   ({station_res_valid[2], station_res_buffer[2], station_res_row[2], station_res_column[2], station_res_attachment[2]})
+  );
+
+  tbu_station #(
+    .WIDTH (11)
+  ) u_request_station_slice3 (
+    .clk (clk),
+    .d   ({res_valid[3], res_buffer, res_row, res_column, res_attachment}),
+    .q   ({station_res_valid[3], station_res_buffer[3], station_res_row[3], station_res_column[3], station_res_attachment[3]})
+  );
+
+  tbu_station #(
+    .WIDTH (11)
+  ) u_request_station_slice4 (
+    .clk (clk),
+    .d   ({res_valid[4], res_buffer, res_row, res_column, res_attachment}),
+    .q   ({station_res_valid[4], station_res_buffer[4], station_res_row[4], station_res_column[4], station_res_attachment[4]})
+  );
+
+  tbu_station #(
+    .WIDTH (11)
+  ) u_request_station_slice5 (
+    .clk (clk),
+    .d   ({res_valid[5], res_buffer, res_row, res_column, res_attachment}),
+    .q   ({station_res_valid[5], station_res_buffer[5], station_res_row[5], station_res_column[5], station_res_attachment[5]})
+  );
+
+  tbu_station #(
+    .WIDTH (11)
+  ) u_request_station_slice6 (
+    .clk (clk),
+    .d   ({res_valid[6], res_buffer, res_row, res_column, res_attachment}),
+    .q   ({station_res_valid[6], station_res_buffer[6], station_res_row[6], station_res_column[6], station_res_attachment[6]})
+  );
+
+  tbu_station #(
+    .WIDTH (11)
+  ) u_request_station_slice7 (
+    .clk (clk),
+    .d   ({res_valid[7], res_buffer, res_row, res_column, res_attachment}),
+    .q   ({station_res_valid[7], station_res_buffer[7], station_res_row[7], station_res_column[7], station_res_attachment[7]})
+  );
+
+  tbu_station #(
+    .WIDTH (65)
+  ) u_resolve_station_slice0 (
+    .clk (clk),
+    .d   ({slice_res_data_valid[0], slice_res_data[0]}),
+    .q   ({station_res_data_valid[0], station_res_data[0]})
+  );
+
+  tbu_station #(
+    .WIDTH (65)
+  ) u_resolve_station_slice1 (
+    .clk (clk),
+    .d   ({slice_res_data_valid[1], slice_res_data[1]}),
+    .q   ({station_res_data_valid[1], station_res_data[1]})
+  );
+
+  tbu_station #(
+    .WIDTH (65)
+  ) u_resolve_station_slice2 (
+    .clk (clk),
+    .d   ({slice_res_data_valid[2], slice_res_data[2]}),
+    .q   ({station_res_data_valid[2], station_res_data[2]})
+  );
+
+  tbu_station #(
+    .WIDTH (65)
+  ) u_resolve_station_slice3 (
+    .clk (clk),
+    .d   ({slice_res_data_valid[3], slice_res_data[3]}),
+    .q   ({station_res_data_valid[3], station_res_data[3]})
+  );
+
+  tbu_station #(
+    .WIDTH (65)
+  ) u_resolve_station_slice4 (
+    .clk (clk),
+    .d   ({slice_res_data_valid[4], slice_res_data[4]}),
+    .q   ({station_res_data_valid[4], station_res_data[4]})
+  );
+
+  tbu_station #(
+    .WIDTH (65)
+  ) u_resolve_station_slice5 (
+    .clk (clk),
+    .d   ({slice_res_data_valid[5], slice_res_data[5]}),
+    .q   ({station_res_data_valid[5], station_res_data[5]})
+  );
+
+  tbu_station #(
+    .WIDTH (65)
+  ) u_resolve_station_slice6 (
+    .clk (clk),
+    .d   ({slice_res_data_valid[6], slice_res_data[6]}),
+    .q   ({station_res_data_valid[6], station_res_data[6]})
+  );
+
+  tbu_station #(
+    .WIDTH (65)
+  ) u_resolve_station_slice7 (
+    .clk (clk),
+    .d   ({slice_res_data_valid[7], slice_res_data[7]}),
+    .q   ({station_res_data_valid[7], station_res_data[7]})
+  );
+
   // ==========================================================================
   // Core ports
   // ==========================================================================
@@ -655,11 +806,11 @@ module tbu_top
     .retire_entry   (slice_retire_entry[0]),
     .format0        (pair_format0[0]),
     .format1        (pair_format1[0]),
-    .res_valid      (res_valid[0]),
-    .res_buffer     (res_buffer),
-    .res_row        (res_row),
-    .res_column     (res_column),
-    .res_attachment (res_attachment),
+    .res_valid      (station_res_valid[0]),
+    .res_buffer     (station_res_buffer[0]),
+    .res_row        (station_res_row[0]),
+    .res_column     (station_res_column[0]),
+    .res_attachment (station_res_attachment[0]),
     .res_data_valid (slice_res_data_valid[0]),
     .res_data       (slice_res_data[0])
   );
@@ -690,11 +841,11 @@ module tbu_top
     .retire_entry   (slice_retire_entry[1]),
     .format0        (pair_format0[0]),
     .format1        (pair_format1[0]),
-    .res_valid      (res_valid[1]),
-    .res_buffer     (res_buffer),
-    .res_row        (res_row),
-    .res_column     (res_column),
-    .res_attachment (res_attachment),
+    .res_valid      (station_res_valid[1]),
+    .res_buffer     (station_res_buffer[1]),
+    .res_row        (station_res_row[1]),
+    .res_column     (station_res_column[1]),
+    .res_attachment (station_res_attachment[1]),
     .res_data_valid (slice_res_data_valid[1]),
     .res_data       (slice_res_data[1])
   );
@@ -725,11 +876,11 @@ module tbu_top
     .retire_entry   (slice_retire_entry[2]),
     .format0        (pair_format0[1]),
     .format1        (pair_format1[1]),
-    .res_valid      (res_valid[2]),
-    .res_buffer     (res_buffer),
-    .res_row        (res_row),
-    .res_column     (res_column),
-    .res_attachment (res_attachment),
+    .res_valid      (station_res_valid[2]),
+    .res_buffer     (station_res_buffer[2]),
+    .res_row        (station_res_row[2]),
+    .res_column     (station_res_column[2]),
+    .res_attachment (station_res_attachment[2]),
     .res_data_valid (slice_res_data_valid[2]),
     .res_data       (slice_res_data[2])
   );
@@ -760,11 +911,11 @@ module tbu_top
     .retire_entry   (slice_retire_entry[3]),
     .format0        (pair_format0[1]),
     .format1        (pair_format1[1]),
-    .res_valid      (res_valid[3]),
-    .res_buffer     (res_buffer),
-    .res_row        (res_row),
-    .res_column     (res_column),
-    .res_attachment (res_attachment),
+    .res_valid      (station_res_valid[3]),
+    .res_buffer     (station_res_buffer[3]),
+    .res_row        (station_res_row[3]),
+    .res_column     (station_res_column[3]),
+    .res_attachment (station_res_attachment[3]),
     .res_data_valid (slice_res_data_valid[3]),
     .res_data       (slice_res_data[3])
   );
@@ -795,11 +946,11 @@ module tbu_top
     .retire_entry   (slice_retire_entry[4]),
     .format0        (pair_format0[2]),
     .format1        (pair_format1[2]),
-    .res_valid      (res_valid[4]),
-    .res_buffer     (res_buffer),
-    .res_row        (res_row),
-    .res_column     (res_column),
-    .res_attachment (res_attachment),
+    .res_valid      (station_res_valid[4]),
+    .res_buffer     (station_res_buffer[4]),
+    .res_row        (station_res_row[4]),
+    .res_column     (station_res_column[4]),
+    .res_attachment (station_res_attachment[4]),
     .res_data_valid (slice_res_data_valid[4]),
     .res_data       (slice_res_data[4])
   );
@@ -830,11 +981,11 @@ module tbu_top
     .retire_entry   (slice_retire_entry[5]),
     .format0        (pair_format0[2]),
     .format1        (pair_format1[2]),
-    .res_valid      (res_valid[5]),
-    .res_buffer     (res_buffer),
-    .res_row        (res_row),
-    .res_column     (res_column),
-    .res_attachment (res_attachment),
+    .res_valid      (station_res_valid[5]),
+    .res_buffer     (station_res_buffer[5]),
+    .res_row        (station_res_row[5]),
+    .res_column     (station_res_column[5]),
+    .res_attachment (station_res_attachment[5]),
     .res_data_valid (slice_res_data_valid[5]),
     .res_data       (slice_res_data[5])
   );
@@ -865,11 +1016,11 @@ module tbu_top
     .retire_entry   (slice_retire_entry[6]),
     .format0        (pair_format0[3]),
     .format1        (pair_format1[3]),
-    .res_valid      (res_valid[6]),
-    .res_buffer     (res_buffer),
-    .res_row        (res_row),
-    .res_column     (res_column),
-    .res_attachment (res_attachment),
+    .res_valid      (station_res_valid[6]),
+    .res_buffer     (station_res_buffer[6]),
+    .res_row        (station_res_row[6]),
+    .res_column     (station_res_column[6]),
+    .res_attachment (station_res_attachment[6]),
     .res_data_valid (slice_res_data_valid[6]),
     .res_data       (slice_res_data[6])
   );
@@ -900,11 +1051,11 @@ module tbu_top
     .retire_entry   (slice_retire_entry[7]),
     .format0        (pair_format0[3]),
     .format1        (pair_format1[3]),
-    .res_valid      (res_valid[7]),
-    .res_buffer     (res_buffer),
-    .res_row        (res_row),
-    .res_column     (res_column),
-    .res_attachment (res_attachment),
+    .res_valid      (station_res_valid[7]),
+    .res_buffer     (station_res_buffer[7]),
+    .res_row        (station_res_row[7]),
+    .res_column     (station_res_column[7]),
+    .res_attachment (station_res_attachment[7]),
     .res_data_valid (slice_res_data_valid[7]),
     .res_data       (slice_res_data[7])
   );
@@ -916,7 +1067,7 @@ module tbu_top
   tbu_tile_control u_tile_control (
     .clk                (clk),
     .rst_n              (control_rst_n),
-    .port_enable        (core_rst_n_sync),
+    .port_enable        (south_rst_n_sync),
     .tile_start_valid   (tile_start_valid),
     .tile_start_ready   (tile_start_ready),
     .tile_done_valid    (tile_done_valid),
@@ -945,7 +1096,7 @@ module tbu_top
   tbu_resolve_collector u_resolve_collector (
     .clk                (clk),
     .rst_n              (collector_rst_n),
-    .port_enable        (core_rst_n_sync),
+    .port_enable        (south_rst_n_sync),
     .resolve_start      (resolve_start),
     .resolve_buffer     (resolve_buffer),
     .resolve_attachment (resolve_attachment),
@@ -955,8 +1106,8 @@ module tbu_top
     .res_row            (res_row),
     .res_column         (res_column),
     .res_attachment     (res_attachment),
-    .res_data_valid     (slice_res_data_valid),
-    .res_data           (slice_res_data),
+    .res_data_valid     (station_res_data_valid),
+    .res_data           (station_res_data),
     .resolve_valid      (resolve_valid),
     .resolve_ready      (resolve_ready),
     .resolve_data       (resolve_data),
