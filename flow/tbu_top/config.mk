@@ -139,6 +139,13 @@ export TOP_CLOCK_DELAY_STAGES_MAX  = 64
 export TOP_SIGNAL_LAYERS           = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export TOP_CLOCK_LAYERS            = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
+# FastRoute never routes over the slices on M7: every net that crosses the
+# row, the clock feeds of the north band among them, went round through a
+# channel (M7 demand 96 of 1,055,953 in run T19). CUGR takes M7 over the
+# slices, so the tree stage measures its drift on CUGR's routes, and the
+# routing stage routes with it too.
+export TOP_GLOBAL_ROUTE_ARGS       = -use_cugr -verbose
+
 # The slice Liberty's clock tree path comes from its own view and must not
 # steer the top's tree, so macro insertion delay is off. PRE_CTS_TCL adds
 # -clk_nets with the column nets that it made and aclk, so the trunk is left
@@ -161,6 +168,7 @@ export TNS_END_PERCENT            = 10
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL         = $(TOP_FLOW_DIR)/route_layers.tcl
+export GLOBAL_ROUTE_ARGS            = $(TOP_GLOBAL_ROUTE_ARGS)
 
 # Repair judges slew and load on estimated wires. On the extracted wires of
 # run T15, 60 pins at the slow corner were over the 320 ps slew limit, by up

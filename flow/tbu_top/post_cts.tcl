@@ -281,7 +281,7 @@ set placed_arrivals [band_arrivals]
 # is FIRM and stays.
 detailed_placement
 source $::env(TOP_FLOW_DIR)/route_layers.tcl
-global_route
+global_route {*}$::env(TOP_GLOBAL_ROUTE_ARGS)
 set ::clock_wires global_routing
 estimate_clock_wires
 report_band_skew "on global routes"
@@ -298,13 +298,15 @@ dict for {key corners} $drift {
   utl::info FLW 986 [format "clock drift on global routes %-8s %6.1f ps at slow, %6.1f ps at fast" \
     $key [dict get $corners slow] [dict get $corners fast]]
 }
-global_route -start_incremental
 set ::clock_wires placement
 estimate_clock_wires
 set ::clock_tolerance 5.0
 balance_band $drift
 detailed_placement
-global_route -end_incremental
+
+# The stages just set would be routed round the slices again by the
+# incremental router, so the whole design is routed afresh.
+global_route {*}$::env(TOP_GLOBAL_ROUTE_ARGS)
 set ::clock_wires global_routing
 estimate_clock_wires
 report_band_skew "after the tree"
@@ -324,6 +326,23 @@ estimate_clock_wires
 # Repair
 # ----------------------------------------------------------------------------
 
+# From here on no legalization may move a clock cell, since the
+# incremental router would take its nets round the slices again.
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus FIRM
+      dict set clock_cells [$inst getName] 1
+    }
+  }
+}
+utl::info FLW 987 "[dict size $clock_cells] clock cells fixed"
+
 repair_timing_helper
 
 # The port reset synchronizers are fixed in the top row, and repair may
@@ -331,6 +350,9 @@ repair_timing_helper
 # legalization and fixed again after it.
 set fixed {}
 foreach inst [$block getInsts] {
+  if {[dict exists $clock_cells [$inst getName]]} {
+    continue
+  }
   if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
     lappend fixed $inst
     $inst setPlacementStatus PLACED
@@ -345,6 +367,7 @@ check_placement -verbose
 end_clock_edit
 
 report_band_skew "after repair"
+
 report_tns -max
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -format end -group_path_count 3
