@@ -123,9 +123,15 @@ pins are on M7 on the north and south edges and on M6 on the west edge.
 ========
 
 The block has one supply, VDD and VSS. Its grid has straps on M8 and M9, and
-the chip's grid connects to the M9 straps at the block's feed points, which
-are listed in the top level's sign-off configuration. The chip may contact the
-straps at more points, never fewer.
+the chip feeds it through flip-chip bumps on the M9 straps. The IR runs assume
+a square bump array of 40 um pitch with 16 um square pads, VDD and VSS
+alternating as on a checkerboard, and the south-west pad (VDD) centred at
+(9.28, 21.08) um from the block origin. That gives 23 columns and 4 rows, with
+46 bumps on each rail. The M9 straps are 2 um wide at a pitch of 5 um for each
+net, so three whole straps of a bump's net lie under its pad. Those strap
+pieces, 2 by 16 um, are the feed points. They are the block's M9 supply pins
+and the sources of the top level's sign-off configuration. The chip may place
+more bumps on the block, never fewer.
 
 The static IR drop limit of 3% a rail (21 mV at 0.7 V) is shared inside the
 block as follows, and the drop of the chip's grid down to the feed points adds

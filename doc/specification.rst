@@ -776,9 +776,15 @@ and by every gated stage that holds data.
 
 The slice grid has M1 and M2 rails and M3 and M5 straps, with its supply pins
 on the M5 straps. The top's grid is on M8 and M9, with via stacks down to the
-slice M5 straps that pass M6 on reserved tracks. The top is fed at points on
-M9 that stand for the chip's grid. The slice's own IR run is fed at the
+slice M5 straps that pass M6 on reserved tracks. The top is fed at the chip's
+flip-chip bumps, each one standing for the M9 straps of its net under its pad
+(Lempa-TBU Integration Notes, section 8). The slice's own IR run is fed at the
 positions of the top's via stacks, not over the whole pin.
+
+Sign-off draws the whole current of a slice from the middle of its M5 pins,
+so the top's grid is centred on that line. The gap between a VSS and a VDD
+strap of M8 lies on it, and the stacks of each crossing take the reserved
+tracks nearest to it. Both rails then reach a slice through equal paths.
 
 The static IR drop is at most 3% per rail, shared between the levels because
 their drops add. At the 0.7 V typical supply the shares are:

@@ -77,16 +77,23 @@ export POST_TAPCELL_TCL      = $(TOP_FLOW_DIR)/synchronizers.tcl
 export PDN_TCL                 = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL            = $(TOP_FLOW_DIR)/stacks.tcl
 
-# The sign-off IR run of T15 (1.6 um straps at 10.8 and 20 um, two stacks a
-# crossing) read 4.42% on VDD and 3.53% on VSS against the top's 2% share.
 # M8 and M9 carry nothing else, so their straps take the widest allowed
-# width (2 um) at half the pitch, and each crossing takes four stacks.
+# width (2 um). With M9 at a 10 um pitch the routed T19 read 2.79% on VDD
+# against the top's 2% share. The same database regridded with M9 at 5 um,
+# the M8 phase of pdn.tcl and the bumps below read 1.83% on VDD and 1.88%
+# on VSS in the IR check alone.
 export TOP_M8_WIDTH_UM         = 2.0
 export TOP_M8_PITCH_UM         = 5.4
 export TOP_M9_WIDTH_UM         = 2.0
-export TOP_M9_PITCH_UM         = 10.0
+export TOP_M9_PITCH_UM         = 5.0
 export TOP_STACKS_PER_CROSSING = 4
-export TOP_FEED_PITCH_UM       = 40
+
+# Flip-chip bumps of the chip, a 40 um array of 16 um pads with VDD and VSS
+# alternating. The origin is the centre of the south-west pad, set so that
+# every pad covers three whole M9 straps of each net.
+export TOP_BUMP_PITCH_UM       = 40
+export TOP_BUMP_PAD_UM         = 16
+export TOP_BUMP_ORIGIN_UM      = 9.28 21.08
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -97,8 +97,9 @@ foreach net_name {VDD VSS} {
         continue
       }
 
-      # Reserved tracks inside the overlap, nearest its middle first
-      set middle [expr {($y_lo + $y_hi) / 2}]
+      # Reserved tracks inside the overlap, nearest the middle of the M5
+      # shape first. Sign-off draws a slice's current from its pins' middle.
+      set middle [expr {($ty0 + $ty1) / 2}]
       set tracks {}
       set first [expr {int(ceil(double($y_lo - $m6_origin) / $reserved_step))}]
       for {set y [expr {$m6_origin + $first * $reserved_step}]} {$y <= $y_hi} {incr y $reserved_step} {
@@ -132,11 +133,19 @@ foreach net_name {VDD VSS} {
 # Feed points
 # ----------------------------------------------------------------------------
 
-# The chip grid feeds the block at bumps on M9. Each strap gets a supply pin
-# every TOP_FEED_PITCH_UM, VSS staggered by half a pitch against VDD.
-set feed_pitch [expr {round($::env(TOP_FEED_PITCH_UM) * $dbu)}]
-set core [$block getCoreArea]
-foreach net_name {VDD VSS} phase {0 1} {
+# The chip feeds the block through flip-chip bumps on a square array,
+# VDD and VSS alternating as on a checkerboard. A bump's supply pin is the
+# part of its net's M9 straps under its pad, which is where the pad's vias
+# land. A strap only partly under the pad is left out, because sign-off
+# widens every source to the full width of its strap.
+set bump_pitch [expr {round($::env(TOP_BUMP_PITCH_UM) * $dbu)}]
+set half_pad   [expr {round($::env(TOP_BUMP_PAD_UM) * $dbu / 2)}]
+lassign $::env(TOP_BUMP_ORIGIN_UM) origin_x origin_y
+set origin_x [expr {round($origin_x * $dbu)}]
+set origin_y [expr {round($origin_y * $dbu)}]
+set die [$block getDieArea]
+
+foreach net_name {VDD VSS} parity {0 1} {
   set net   [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
@@ -144,17 +153,37 @@ foreach net_name {VDD VSS} phase {0 1} {
   }
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
-  set points 0
-  foreach strap [net_shapes $net $m9] {
-    lassign $strap x0 y0 x1 y1
-    set side [expr {$x1 - $x0}]
-    set y [expr {[$core yMin] + $feed_pitch / 4 + $phase * $feed_pitch / 2}]
-    for {} {$y + $side / 2 <= $y1} {incr y $feed_pitch} {
-      set bpin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $bpin $m9 $x0 [expr {$y - $side / 2}] $x1 [expr {$y + $side / 2}]
-      $bpin setPlacementStatus FIRM
-      incr points
+  set straps [net_shapes $net $m9]
+  set bumps 0
+  set boxes 0
+
+  for {set column 0} {$origin_x + $column * $bump_pitch + $half_pad <= [$die xMax]} {incr column} {
+    set x [expr {$origin_x + $column * $bump_pitch}]
+    for {set row 0} {$origin_y + $row * $bump_pitch + $half_pad <= [$die yMax]} {incr row} {
+      set y [expr {$origin_y + $row * $bump_pitch}]
+      if {($column + $row) % 2 != $parity} {
+        continue
+      }
+      set bpin ""
+      foreach strap $straps {
+        lassign $strap sx0 sy0 sx1 sy1
+        set y0 [expr {max($sy0, $y - $half_pad)}]
+        set y1 [expr {min($sy1, $y + $half_pad)}]
+        if {$sx0 < $x - $half_pad || $sx1 > $x + $half_pad || $y1 <= $y0} {
+          continue
+        }
+        if {$bpin eq ""} {
+          set bpin [odb::dbBPin_create $bterm]
+          $bpin setPlacementStatus FIRM
+          incr bumps
+        }
+        odb::dbBox_create $bpin $m9 $sx0 $y0 $sx1 $y1
+        incr boxes
+      }
     }
   }
-  utl::info FLW 924 "$net_name: $points feed points on M9"
+  if {$bumps == 0} {
+    utl::error FLW 925 "no $net_name bump lands on an M9 strap of its net"
+  }
+  utl::info FLW 924 "$net_name: $bumps bumps on $boxes M9 strap pieces"
 }
