@@ -722,11 +722,23 @@ The stages are set twice, both times on placement wires. After the first
 pass the tree is legalized and globally routed, and each group's latency on
 the global routes is compared with its latency on placement wires. The second
 pass balances each group to the common target less that drift, leaving a
-group alone when it is within 5 ps, and the changed nets are then routed
-again incrementally. The drift is needed because a north root's feed from
-its tap runs round the slice through a channel, which placement wires do not
-show (run T15, record top_route_3). Balancing stage by stage on the global
-routes themselves took 1.5 hours in run T18, one incremental route a stage.
+group alone when it is within 5 ps, and the whole design is then routed
+globally again. Balancing stage by stage on the global routes themselves took
+1.5 hours in run T18, one incremental route a stage.
+
+A north root's feed from its tap must cross the slice row. FastRoute, the
+flow's stock global router, never routes over a slice on M7 and took every
+such feed round the slice through a channel (M7 demand 96 of 1,055,953 in
+run T19), which made the north groups drift by 64 to 156 ps at SS and called
+for 14 to 20 delay stages a group (record top_route_4). The top's global
+routes are therefore made by CUGR, which takes the feed straight across the
+slice on M7. On the same placement the north groups then drifted by -1 to
+37 ps at SS (trial T21, record top_route_5). CUGR leaves a few congested
+nets with guides that miss a pin, which the incremental router (FastRoute)
+cannot restore, so every full route is followed by an incremental pass that
+routes those nets again. The incremental router would also take a clock net
+round the slices again, so every clock cell is fixed once the tree is built
+and no later legalization moves it.
 
 The routed slice of run S9 measures these insertion delays from its clock
 pin to its 947 boundary registers, with its extracted SPEF:
