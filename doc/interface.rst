@@ -26,7 +26,7 @@ port           dir  width  description
 ``aclk``       in   1      AXI4-Lite clock, ``clk`` divided by 2, edge aligned
 ``aresetn``    in   1      AXI reset, active low, asserted asynchronously
 ``scan_en``    in   1      scan shift enable, also the clock-gate test enable
-``test_mode``  in   1      bypasses both reset synchronizers
+``test_mode``  in   1      bypasses every reset synchronizer
 ``scan_in``    in   20     scan chain inputs (section 11)
 ``scan_out``   out  20     scan chain outputs (section 11)
 =============  ===  =====  =======================================================

@@ -965,8 +965,13 @@ run                    contents
                        bursts that fill every tracker entry of each port, then read them back
 ``resolve``            one tile with ``resolve_ready`` high, one with random backpressure
 ``registers``          fields, strobes, reserved codes, errors, same-cycle access, held responses
-``reset_core``         ``rst_n`` alone in mid-traffic, slices gated, first access
-``reset_axi``          ``aresetn`` alone in mid-traffic, first access
+``reset_core``         ``rst_n`` alone in mid-traffic, slices gated, first access, then a reset
+                       in mid-resolve with ``test_mode`` high, the first ``tile_start`` and beats
+                       two edges earlier than after a synchronized release, and a tile resolved
+                       before ``test_mode`` falls in a further reset
+``reset_axi``          ``aresetn`` alone in mid-traffic, first access, then a write and a read
+                       held through a synchronized and a bypassed (``test_mode``) release and
+                       taken at the fourth and second ``aclk`` edge after it
 ``ordering``           write and read in one cycle, write-read-write, partial-full-partial merges
                        in every slice and both buffers, the same to one word of each bank accepted
                        in three consecutive cycles (the second partial write meets the full one in
@@ -1021,7 +1026,10 @@ catches 26 and 15. The slice's testbench adds ``res_data`` out of step with
 ``res_data_valid`` (``+test=resolve``) and ``wr_ready`` high in reset
 (``+test=reset``). At a release only the top's testbench counts, against
 bars of 26 and 14. Slice line and branch coverage stay at 99.6% and 99.3%.
-The top's mutants are all caught, 30 of 30 and 20 of 20.
+The top's mutants are all caught, 30 of 30 and 20 of 20. The mutant that
+holds ``rst_n`` at 0 where ``test_mode`` selects it in ``u_south_reset_sync``
+is caught by the reset with ``test_mode`` high in ``+test=reset_core``, in
+which ``tile_done_ready`` then never rises.
 
 All but one of the slice's survivors change only the enable of an SRAM or a
 clock gate, and no pin of the slice. The mutant flow reads the RTL without

@@ -1473,6 +1473,113 @@ module tbu_tb;
     wait_core_quiet(2);
   endtask
 
+  // Holds a tile_start and one beat a port through a core reset that is
+  // already asserted, releases it and counts the edges from the rise of
+  // rst_n to each transfer.
+  task automatic core_first_access(output longint start_edges, output longint beat_edges [PORTS]);
+    int unsigned tags [PORTS];
+    longint      rise;
+    int          budget;
+
+    tile_start_requests++;
+    for (int p = 0; p < PORTS; p++)
+      tags[p] = stimulus.write_random(p, stimulus.spread_quad(0), 2, 1'b0, 16'hFFFF);
+    release_core_reset(8);
+    rise = cycle;
+
+    budget = 20;
+    while (tile_start_requests > 0)
+      step(budget, "the tile_start held through the core reset");
+    start_edges = tile_started[model.tiles_started - 1] - rise;
+    for (int p = 0; p < PORTS; p++) begin
+      wait_port_written(p);
+      beat_edges[p] = write_accepted[tags[p]] - rise;
+    end
+  endtask
+
+  // With test_mode high the synchronizers pass rst_n straight through, so
+  // every first access after the release comes exactly two edges earlier
+  // than after a synchronized release from the same state.
+  task automatic core_reset_bypass();
+    longint start_synchronized;
+    longint start_bypassed;
+    longint beat_synchronized [PORTS];
+    longint beat_bypassed     [PORTS];
+    bit     port_open;
+    int     budget;
+
+    // synchronized release from idle
+    assert_core_reset();
+    core_first_access(start_synchronized, beat_synchronized);
+
+    // resolve and render with test_mode high
+    test_mode = 1'b1;
+    stimulus.fill(1'b0, 4'b0100, QUADS_PER_PORT);
+    wait_core_quiet(4);
+    resolve_ready_percent = 20;
+    finish_tile();
+    start_tile();
+    stimulus.choose_hot_quads();
+    for (int p = 0; p < PORTS; p++)
+      stimulus.random_traffic(p, 40);
+    wait_core_quiet(0);
+
+    // fall with resolve_valid and a ready high
+    budget = WAIT_LIMIT;
+    do begin
+      @(posedge clk);
+      #(period_ns - 0.2);
+      port_open = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        port_open |= frag_ready[p] || request_ready[p];
+      if (--budget == 0) begin
+        fail("resolve_valid and a port ready were never high together before the bypassed reset");
+        $finish;
+      end
+    end while (!(resolve_valid && port_open));
+    rst_n = 1'b0;
+    #0.02;
+    if (core_outputs_active())
+      fail("a core ready or valid output stayed high after rst_n fell with test_mode high");
+
+    // bypassed release
+    core_first_access(start_bypassed, beat_bypassed);
+
+    // tile_start_ready is due within 8 cycles of the core leaving reset, which
+    // is the third edge after the rise, or the first when bypassed.
+    if (start_synchronized > 11)
+      fail($sformatf("tile_start took %0d edges after a synchronized release, limit 11", start_synchronized));
+    if (start_bypassed > 9)
+      fail($sformatf("tile_start took %0d edges after a bypassed release, limit 9", start_bypassed));
+    if (start_bypassed != start_synchronized - 2)
+      fail($sformatf("tile_start came %0d edges after a bypassed release and %0d after a synchronized one",
+                     start_bypassed, start_synchronized));
+    for (int p = 0; p < PORTS; p++) begin
+      if (beat_bypassed[p] - start_bypassed > 8)
+        fail($sformatf("frag%0d took its first beat %0d edges after tile_start, limit 8", p,
+                       beat_bypassed[p] - start_bypassed));
+      if (beat_bypassed[p] != beat_synchronized[p] - 2)
+        fail($sformatf("frag%0d took its first beat %0d edges after a bypassed release and %0d after a synchronized one",
+                       p, beat_bypassed[p], beat_synchronized[p]));
+    end
+
+    // resolve with test_mode high
+    resolve_ready_percent = 100;
+    stimulus.fill(1'b0, 4'b0100, QUADS_PER_PORT);
+    wait_core_quiet(4);
+    finish_tile();
+    wait_resolved(1);
+    repeat (8) @(negedge clk);
+    check_register(ADDRESS_TILES, 32'd1);
+
+    // test_mode falls inside an ordinary reset
+    assert_core_reset();
+    test_mode = 1'b0;
+    release_core_reset(8);
+    repeat (8) @(negedge clk);
+    check_register(ADDRESS_STATUS, 32'h0000_0000);
+  endtask
+
   task automatic run_reset_core();
     bit [6:0] burst_quads [PORTS][2];
     int       budget;
@@ -1552,11 +1659,76 @@ module tbu_tb;
     tracker_check(burst_quads);
     finish_tile();
     wait_resolved(1);
+
+    core_reset_bypass();
   endtask
 
   // ==========================================================================
   // AXI reset
   // ==========================================================================
+
+  // Holds a write and a read behind held responses, resets the AXI domain
+  // with bvalid and rvalid high and counts the aclk edges from the rise of
+  // aresetn to each transfer.
+  task automatic axi_first_access(output longint write_edges, output longint read_edges);
+    int unsigned held_write;
+    int unsigned held_read;
+    int unsigned write_tag;
+    int unsigned read_tag;
+    longint      rise;
+    int          budget;
+
+    bready_percent = 0;
+    rready_percent = 0;
+    held_write = axi_send_write(ADDRESS_RESOLVE, 32'h1, 4'hF);
+    held_read  = axi_send_read(ADDRESS_RESOLVE);
+    budget = 40;
+    while (!(s_axi_bvalid && s_axi_rvalid))
+      step(budget, "the held write and read responses");
+
+    write_tag = axi_send_write(ADDRESS_RESOLVE, 32'h2, 4'hF);
+    read_tag  = axi_send_read(ADDRESS_FORMAT);
+    assert_axi_reset();
+    bready_percent = 100;
+    rready_percent = 100;
+    release_axi_reset(4);
+    rise = axi_cycle;
+
+    axi_wait(write_tag);
+    axi_wait(read_tag);
+    if (!axi_lost.exists(held_write) || !axi_lost.exists(held_read))
+      fail("a response held at the AXI reset was still delivered");
+    write_edges = axi_accepted[write_tag] - rise;
+    read_edges  = axi_accepted[read_tag] - rise;
+    check_register(ADDRESS_RESOLVE, 32'h2);
+  endtask
+
+  // The slave is reset straight from its synchronizer. Bypassed, the first
+  // edge after the rise already sees the requests, and the transfers take
+  // place at the second edge instead of the fourth.
+  task automatic axi_reset_bypass();
+    longint write_synchronized;
+    longint read_synchronized;
+    longint write_bypassed;
+    longint read_bypassed;
+
+    axi_first_access(write_synchronized, read_synchronized);
+    test_mode = 1'b1;
+    axi_first_access(write_bypassed, read_bypassed);
+    if (write_bypassed != 2 || read_bypassed != 2)
+      fail($sformatf("write and read taken %0d and %0d aclk edges after a bypassed release, expected 2",
+                     write_bypassed, read_bypassed));
+    if (write_synchronized != 4 || read_synchronized != 4)
+      fail($sformatf("write and read taken %0d and %0d aclk edges after a synchronized release, expected 4",
+                     write_synchronized, read_synchronized));
+
+    // test_mode falls inside an ordinary reset
+    assert_axi_reset();
+    test_mode = 1'b0;
+    release_axi_reset(4);
+    axi_write(ADDRESS_RESOLVE, 32'h0000_0003, 4'hF, RESPONSE_OKAY);
+    check_register(ADDRESS_RESOLVE, 32'h0000_0003);
+  endtask
 
   task automatic run_reset_axi();
     int unsigned write_tag;
@@ -1626,6 +1798,8 @@ module tbu_tb;
     wait_core_quiet(4);
     finish_tile();
     wait_resolved(2);
+
+    axi_reset_bypass();
   endtask
 
   // ==========================================================================

@@ -56,7 +56,7 @@ view with a 10% derate, so those figures are estimates.
 | static IR drop | 3% per rail (1% slice, 2% top) | slice 0.239% VDD, 0.227% VSS; top VDD 2.79% (3.03% summed), VSS 1.64% (1.86% summed) | C4, T19 sign-off |
 | DRC, LVS | clean | slice DRC 0, LVS pass; top 0 router violations, sign-off DRC and LVS pass (deck on 313 of 1,564 windows) | S10, T19 sign-off |
 | coverage | 90% of lines and branches | top 99.84% and 99.65%, slice 99.64% and 99.28% | `make bench` in CI |
-| mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20; slice 27 of 30 and 16 of 20 with its own testbench, 26 and 15 by the top's alone (survivors listed in the specification, section 12.1) | `make bench` in CI |
+| mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, the bypass of `u_south_reset_sync` caught by `+test=reset_core`; slice 27 of 30 and 16 of 20 with its own testbench, 26 and 15 by the top's alone (survivors listed in the specification, section 12.1) | `make bench` in CI |
 | scan shift | every chain | 20 chains pass on the signed-off slice with the routed top | `make checks` in C4 (T19) |
 | four-state reset | no control output unknown after each reset | pass for each reset alone and both, on the signed-off slice with the routed top | `make checks` in C4 (T19) |
 
