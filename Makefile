@@ -27,6 +27,7 @@ all: views
 include flow/slice.mk
 include flow/slice_eco.mk
 include eco/eco.mk
+include flow/slice_unorm_eco.mk
 include flow/views.mk
 include flow/top.mk
 include model/model.mk

@@ -20,6 +20,7 @@ CHECK_TOP_SDC       ?= constraints/tbu_top.sdc
 CHECK_SLICE_SCAN_DB ?= build/tbu_slice/results/asap7/tbu_slice/base/2_1_floorplan.odb
 CHECK_SLICE_DB      ?= build/tbu_slice/results/asap7/tbu_slice/base/6_final.odb
 CHECK_TOP_DB        ?= build/tbu_top/results/asap7/tbu_top/base/6_final.odb
+CHECK_SLICE_ECO_DB  ?= build/tbu_slice_eco/results/asap7/tbu_slice/base/6_final.odb
 CHECK_SLICE_REPORT  ?= build/signoff/tbu_slice/report.json
 CHECK_TOP_REPORT    ?= build/signoff/tbu_top/report.json
 
@@ -27,7 +28,7 @@ CHECK_CELL_MODELS   = $(CHECK_DIR)/models/asap7_cells.v
 CHECK_SRAM_MODEL    = $(CHECK_DIR)/models/fakeram7_256x32.v
 CHECK_IVERILOG      = iverilog -g2012 -Wno-timescale
 
-.PHONY: checks flat-timing scan-shift reset-four-state design-figures check-cases
+.PHONY: checks flat-timing scan-shift reset-four-state design-figures unmoved-share check-cases
 
 checks: flat-timing scan-shift reset-four-state design-figures
 
@@ -95,6 +96,13 @@ design-figures:
 	  | tee $(CHECK_DIR)/figures/$(CHECK_RUN).log
 
 # ----------------------------------------------------------------------------
+# Frozen slice cells left in place by the ECO
+# ----------------------------------------------------------------------------
+unmoved-share:
+	UNMOVED_FROZEN_DB=$(CHECK_SLICE_DB) UNMOVED_ECO_DB=$(CHECK_SLICE_ECO_DB) \
+	  openroad -no_init -threads 1 -exit checks/unmoved_share.tcl
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Each check runs once on an input with a planted fault and must fail with
@@ -116,9 +124,11 @@ check-cases: $(CHECK_CELL_MODELS)
 	python3 tests/cases/remove_control_reset.py --top $(CHECK_TOP_NETLIST) --slice $(CHECK_SLICE_NETLIST) \
 	  --out $(CHECK_CASES)/top_reset_removed.v
 	CASE_SLICE_DB=$(CHECK_SLICE_DB) openroad -no_init -threads 1 -exit tests/cases/slice_m6_wire.tcl
+	CASE_SLICE_DB=$(CHECK_SLICE_DB) openroad -no_init -threads 1 -exit tests/cases/unmoved_shift.tcl
 	$(call expect_failure,scan_link_cut,scan_chains: FAIL.*chain 0:,scan-shift CHECK_RUN=case_si CHECK_SLICE_NETLIST=$(CHECK_CASES)/slice_si_cut.v)
 	$(call expect_failure,scan_enable_cut,scan_shift: FAIL,scan-shift CHECK_RUN=case_se CHECK_SLICE_NETLIST=$(CHECK_CASES)/slice_se_cut.v)
 	$(call expect_failure,reset_removed,reset_four_state both: FAIL,reset-four-state CHECK_RUN=case_reset CHECK_TOP_NETLIST=$(CHECK_CASES)/top_reset_removed.v)
 	$(call expect_failure,flat_setup,flat_timing SS: FAIL.*setup WNS,flat-timing CHECK_RUN=case_setup CHECK_CORNERS=SS CHECK_TOP_SDC=tests/cases/setup_margin.sdc)
 	$(call expect_failure,m6_reserved,design_figures: FAIL.*M6 shapes on reserved tracks,design-figures CHECK_RUN=case_m6 CHECK_SLICE_DB=$(CHECK_CASES)/slice_m6_reserved.odb)
 	$(call expect_failure,ir_over_share,design_figures: FAIL.*top drop on VDD,design-figures CHECK_RUN=case_ir CHECK_SLICE_REPORT=tests/cases/ir_over_share/tbu_slice.json CHECK_TOP_REPORT=tests/cases/ir_over_share/tbu_top.json)
+	$(call expect_failure,unmoved_share,unmoved_share: FAIL,unmoved-share CHECK_SLICE_ECO_DB=$(CHECK_CASES)/slice_moved.odb)

@@ -13,7 +13,9 @@ clock, and in routed runs the extracted SPEF, with hold the worst of SS and
 FF.
 Runs S3 and S4 came from scratch folders with one synthesis setting changed.
 Runs C1 and C4 are ``make signoff`` from an empty build folder. The C rows
-give the slice's sign-off figures, and the top of run C4 is T19.
+give the slice's sign-off figures, and the top of run C4 is T19. The U rows
+are the rounding unorm ECO on the routed slice of C4, and U1 was not signed
+off.
 
 ===  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 run  level  stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC   die (um2)  record
@@ -43,5 +45,7 @@ C4   slice  GDS, sign-off       +6.1      0.00      +6.1       0         0     1
 T19  top    global route        -59.6     -17.8     +10.0      0         n/a   149,212    top_route_4
 T19  top    GDS, sign-off       -73.2     -12.27    -27.8      0         pass  149,212    top_route_4
 T20  top    global route        -89.1     -35.1     +10.0      0         n/a   149,212    top_route_4
+U1   slice  GDS, unorm dry run  n/a       n/a       n/a        0         n/a   11,310     unorm_eco_1
+U2   slice  GDS, unorm ECO      +4.60     0.00      +7.31      0         pass  11,310     unorm_eco_1
 ===  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 
