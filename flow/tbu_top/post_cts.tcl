@@ -305,11 +305,11 @@ balance_band $drift
 detailed_placement
 
 # The stages just set would be routed round the slices again by the
-# incremental router, so the whole design is routed afresh.
-global_route {*}$::env(TOP_GLOBAL_ROUTE_ARGS)
-set ::clock_wires global_routing
-estimate_clock_wires
-report_band_skew "after the tree"
+# incremental router, and a second CUGR route in one session counts the
+# first one's usage again (17,921 overflow and GRT-0076 in run T22). So the
+# tree is reported and repaired on placement wires, and the routing stage
+# routes the whole design afresh.
+report_band_skew "after the tree, placement wires"
 
 # ----------------------------------------------------------------------------
 # Constraints with the built tree
