@@ -210,7 +210,7 @@ and the last-beat transfer of the tile before it, the tile's first
 ``resolve_valid`` rises at most 12 cycles after the latest of three events:
 that ``tile_done`` transfer, that last-beat transfer, and the tile's last
 subpass response at the pins. In the testbench runs ``tiles`` and ``random``
-the RTL takes 11 cycles, the last 8 of them from the buffer's entry into
+the RTL takes 10 cycles, the last 7 of them from the buffer's entry into
 resolve to the first beat (Lempa-TBU Specification, section 3.4).
 
 6  Resolve stream

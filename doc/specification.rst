@@ -348,12 +348,12 @@ different banks of the buffer in resolve.
 The slice's resolve latency is fixed at 3 cycles. The collector sends requests
 to four slices at a time and holds one credit for each beat between request
 and handshake. A request takes a credit, and the beat's handshake returns it
-in the next cycle. Requests and data pass a register station beside each
-slice (section 6.1), one cycle each way. The stations' ``res_data_valid``
-outputs are registered again on arrival, and the FIFO takes the beat in the
-next cycle from the stations' ``res_data``. A slice holds ``res_data`` until
-its next read, at least two cycles later, so its station does as well. A
-request made in cycle r passes these stages:
+in the same cycle, so a request can be made in the cycle of a handshake with
+no credit left. Requests and data pass a register station beside each slice
+(section 6.1), one cycle each way. The stations' ``res_data_valid`` outputs
+drive the FIFO write enables directly, and the FIFO takes the beat from the
+stations' ``res_data`` in the same cycle. A request made in cycle r passes
+these stages:
 
 =====  ================  ==========================================================
 cycle  unit              work in the cycle
@@ -364,24 +364,39 @@ r+2    slice             ``res_valid`` at the slice pins, input register
 r+3    slice             bank read
 r+4    slice             read data, output register loaded
 r+5    slice             ``res_data_valid`` and ``res_data`` at the slice pins
-r+6    data station      beat crosses the band to the collector
-r+7    collector         arrival register, FIFO write
-r+8    collector         output register, handshake at the pins with
-                         ``resolve_ready`` high
-r+9    collector         returned credit usable by a request
+r+6    data station      beat crosses the band to the collector, FIFO write
+r+7    collector         output register, handshake at the pins with
+                         ``resolve_ready`` high, credit usable by a request
 =====  ================  ==========================================================
 
-The round trip is therefore 9 cycles, so 9 credits, an 8-entry FIFO and the
+The round trip is therefore 7 cycles, so 7 credits, a 6-entry FIFO and the
 output register keep the stream at one beat a cycle while ``resolve_ready``
 is high. Under backpressure, once the first beat is valid, every cycle with
 ``resolve_ready`` high transfers a beat until the tile ends.
 
+Until the stations were added, the valids came straight from the slice pins
+and were registered on arrival, because their OR from both ends of the row
+did not fit in one cycle with the decode (run T15, -114.4 ps). The stations
+launch them from registers beside the slices, at about 55 ps after the clock
+where the slice pin gave them at 512 ps (run C4), so that register was taken
+out (section 6.2). The path is an estimate until the top is placed and routed
+again. ``resolve_ready`` arrives late from L2, so it reaches only the request
+and output registers in the south band and never the wires to the stations.
+
+The FIFO slots are written from a one-hot write slot and read through an
+AND-OR with a one-hot read slot. Even slots take the data of slices 0 to 3
+and odd slots that of slices 4 to 7. Because the beats alternate between
+the two groups and the depth is even, the parity of the write slot always
+matches the group of the arriving beat, and no slot needs a select of its
+own. A beat that arrives at an empty FIFO is written to its slot and loaded
+into the output register at the same edge.
+
 The first request goes out in the first cycle of the buffer's resolve state,
 in which ``resolve_start`` reaches the collector, so the first beat is valid
-at the pins 8 cycles later. Every credit is back by then, because a buffer
+at the pins 7 cycles later. Every credit is back by then, because a buffer
 enters resolve only after the tile before it has finished. Counted as in the
 Lempa-TBU Interface, section 5, from the latest of the events that end
-drain, the first beat comes 11 cycles later, against a bound of 12.
+drain, the first beat comes 10 cycles later, against a bound of 12.
 
 3.5  Order in a port
 --------------------
@@ -640,6 +655,10 @@ collector              9 credits and an 8-entry FIFO, first request at          
                        ``resolve_start`` (sections 3.4 and 6.1)
 top                    ``u_south_reset_sync`` for the resolve and tile pins       output budget of ``resolve_valid`` in the same sign-off
                        (section 5.2)                                              (run C4), -19.6 ps from ``u_core_reset_sync``
+resolve collector      credit returned in the handshake cycle, arrival            synthesized cells 36,132 after the resolve stations, over
+                       register of ``res_data_valid`` removed, one-hot FIFO       the 34,000 that the top's limits plan (``make
+                       slots split by slice group, 7 credits and a 6-entry        top-synth``), 32,668 after the change
+                       FIFO (section 3.4)
 =====================  =========================================================  ==========================================================
 
 Above about 5,770 um2 of cells the height would reach its limit and the pair channels

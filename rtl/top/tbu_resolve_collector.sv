@@ -31,15 +31,14 @@ module tbu_resolve_collector
   output logic                     resolve_last
 );
 
-  // A request takes a credit, and the handshake of its beat gives it back
-  // in the next cycle. The loop is the request register, the request
-  // station, the slice latency, the data station, the arrival register, the
-  // output register and the credit update, nine cycles, so nine beats of
-  // storage (FIFO and output register) keep one beat a cycle flowing.
-  localparam int CREDITS = SLICE_RESOLVE_LATENCY + 6;
-  localparam int FIFO_DEPTH = CREDITS - 1;
+  // The credit loop is the request register, the request station, the slice
+  // latency, the data station and the output register, seven cycles, so
+  // seven beats of storage (FIFO and output register) keep one beat a cycle
+  // flowing. The FIFO depth is rounded up to an even number, because the
+  // parity of a slot selects its slice group.
+  localparam int CREDITS = SLICE_RESOLVE_LATENCY + 4;
+  localparam int FIFO_DEPTH = 2 * (CREDITS / 2);
   localparam int CREDIT_WIDTH = $clog2(CREDITS + 1);
-  localparam int POINTER_WIDTH = $clog2(FIFO_DEPTH);
   localparam int COUNT_WIDTH = $clog2(FIFO_DEPTH + 1);
   localparam logic [7:0] LAST_BEAT = 8'(RESOLVE_BEATS - 1);
 
@@ -50,18 +49,21 @@ module tbu_resolve_collector
   logic                    handshake;
 
   logic [FIFO_DEPTH-1:0][255:0] fifo_data;
-  logic [POINTER_WIDTH-1:0]     write_pointer;
-  logic [POINTER_WIDTH-1:0]     read_pointer;
-  logic [COUNT_WIDTH-1:0]       fifo_count;
   logic [FIFO_DEPTH-1:0]        fifo_last;
-  logic [SLICES-1:0]            arrival_valid_q;
+  logic [FIFO_DEPTH-1:0]        write_slot_q;
+  logic [FIFO_DEPTH-1:0]        read_slot_q;
+  logic [COUNT_WIDTH-1:0]       fifo_count;
   logic [7:0]                   arrival_beat_q;
   logic                         arriving_last;
   logic                         fifo_write;
   logic                         fifo_empty;
   logic                         out_load;
-  logic                         odd_column;
+  logic                         odd_slot;
+  logic [255:0]                 even_beat;
+  logic [255:0]                 odd_beat;
   logic [255:0]                 arriving_beat;
+  logic [255:0]                 head_beat;
+  logic                         head_last;
 
   logic         out_valid_q;
   logic [255:0] out_data_q;
@@ -84,7 +86,11 @@ module tbu_resolve_collector
   // later, to win back one of the two cycles that the stations add before
   // the first beat. Every credit has returned by then, because a tile enters
   // resolve only after the one before it has finished.
-  assign request = (active_q | resolve_start) & (credits_q != '0);
+  //
+  // A handshake frees its credit for a request in the same cycle. The late
+  // resolve_ready therefore reaches the request registers, which sit beside
+  // it in the south band, and never the wires to the stations.
+  assign request = (active_q | resolve_start) & (credits_q != '0 | handshake);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,55 +140,63 @@ module tbu_resolve_collector
   // FIFO
   // ==========================================================================
 
-  // The valids are registered before they are decoded into the FIFO write
-  // enables, because their OR from both ends of the row did not fit in one
-  // cycle with the decode. The data is taken from the stations one cycle
-  // after it arrived. A slice is read at most every other cycle, since the
-  // beats alternate between the columns, and holds res_data until its next
-  // read, so its station holds it as long.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arrival_valid_q <= '0;
-    end else begin
-      arrival_valid_q <= res_data_valid;
-    end
-  end
-
+  // The station valids go straight into the write enables. They leave
+  // registers beside the slices, so the wire from either end of the row and
+  // the decode fit in one cycle.
+  //
+  // Even slots take slices 0 to 3 and odd slots slices 4 to 7. The beats
+  // alternate between the two columns, a tile has an even number of them and
+  // the depth is even, so the parity of the write slot always matches the
+  // column of the arriving beat.
+  //
   // Slice j gives pixels 2(j mod 4) and 2(j mod 4)+1 of the beat, so the
   // four slices of a column concatenate in pixel order.
-  assign fifo_write = |arrival_valid_q;
-  assign odd_column = |arrival_valid_q[7:4];
-  assign arriving_beat = odd_column ? res_data[7:4] : res_data[3:0];
+  assign fifo_write = |res_data_valid;
+  assign even_beat = res_data[3:0];
+  assign odd_beat = res_data[7:4];
+  assign odd_slot = |(write_slot_q & {(FIFO_DEPTH / 2){2'b10}});
+  assign arriving_beat = odd_slot ? odd_beat : even_beat;
   assign arriving_last = arrival_beat_q == LAST_BEAT;
 
   // Every arriving beat is written, even one that goes straight on to an
   // empty output register, so the FIFO write enables do not depend on
-  // resolve_ready. Such a beat is read out of its entry at the same edge.
+  // resolve_ready. Such a beat is read out of its slot at the same edge.
   assign fifo_empty = fifo_count == '0;
   assign out_load = (!fifo_empty | fifo_write) & (!out_valid_q | handshake);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
+      write_slot_q <= FIFO_DEPTH'(1);
+      read_slot_q <= FIFO_DEPTH'(1);
       fifo_count <= '0;
       arrival_beat_q <= '0;
     end else begin
       if (fifo_write) begin
-        write_pointer <= (write_pointer == POINTER_WIDTH'(FIFO_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+        write_slot_q <= {write_slot_q[FIFO_DEPTH-2:0], write_slot_q[FIFO_DEPTH-1]};
         arrival_beat_q <= arrival_beat_q + 8'd1;
       end
       if (out_load) begin
-        read_pointer <= (read_pointer == POINTER_WIDTH'(FIFO_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+        read_slot_q <= {read_slot_q[FIFO_DEPTH-2:0], read_slot_q[FIFO_DEPTH-1]};
       end
       fifo_count <= fifo_count + COUNT_WIDTH'(fifo_write) - COUNT_WIDTH'(out_load);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_write) begin
-      fifo_data[write_pointer] <= arriving_beat;
-      fifo_last[write_pointer] <= arriving_last;
+    for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
+      if (fifo_write && write_slot_q[slot]) begin
+        fifo_data[slot] <= (slot % 2 == 1) ? odd_beat : even_beat;
+        fifo_last[slot] <= arriving_last;
+      end
+    end
+  end
+
+  always_comb begin
+    head_beat = '0;
+    head_last = 1'b0;
+    for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
+      head_beat = head_beat | (fifo_data[slot] & {256{read_slot_q[slot]}});
+      head_last = head_last | (fifo_last[slot] & read_slot_q[slot]);
     end
   end
 
@@ -198,7 +212,7 @@ module tbu_resolve_collector
     end else begin
       if (out_load) begin
         out_valid_q <= 1'b1;
-        out_last_q <= fifo_empty ? arriving_last : fifo_last[read_pointer];
+        out_last_q <= fifo_empty ? arriving_last : head_last;
       end else if (handshake) begin
         out_valid_q <= 1'b0;
         out_last_q <= 1'b0;
@@ -211,7 +225,7 @@ module tbu_resolve_collector
     if (out_load && fifo_empty) begin
       out_data_q <= arriving_beat;
     end else if (out_load) begin
-      out_data_q <= fifo_data[read_pointer];
+      out_data_q <= head_beat;
     end
   end
 
