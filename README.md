@@ -11,17 +11,21 @@ each) in one row under the top level `tbu_top`.
 ![Routed slice](runs/tbu_slice_routed.png)
 
 The design is **not signed off**. The RTL is frozen, with the slice outline
-at 107.136 x 105.570 um (11,310 um2). The slice is routed to GDS, repaired
-by a scripted timing ECO, and its whole sign-off run gives `SIGNOFF PASS`
-(runs S10 and C4). `make signoff` has run through from an empty `build/`
-(run C4): the slice passed, and the top, routed to GDS with no routing
-violations (run T19), gave `SIGNOFF FAIL` only on pending rows that had
-nothing left under them. With those rows removed, a second run gives
-`SIGNOFF OPEN` (26 passed). The open items are setup at SS from the slices'
-resolve data into the collector, hold at the ports, slew on 37 pins, the
-top's VDD drop and port register skew.
-Flat timing across both levels fails on the same paths. `signoff/pending`
-lists every open item with its figure.
+at 107.136 x 105.570 um (11,310 um2), apart from the top's resolve path,
+changed after freeze with the report lines in the specification's change
+table. The slice is routed to GDS, repaired by a scripted timing ECO, and
+its whole sign-off run gives `SIGNOFF PASS` (runs S10, C4 and S11). The
+late change (FP16 to unorm rounding to nearest even) is a scripted ECO on
+the frozen routed slice that keeps 99.65% of its cells in place, and its
+own sign-off passes every check but the record that a release run writes
+(run U2). The last routed top (run T19) gives `SIGNOFF OPEN` (26 passed):
+setup at SS from the slices' resolve data into the collector, hold at the
+ports, slew on 37 pins, the top's VDD drop and port register skew stay
+open, and flat timing fails on the same paths. The fixes since then (resolve
+stations, CUGR routes that take the north clock feeds across the slices,
+the bump-fed grid, boundary arcs of the slice views measured at the pins)
+have not yet been routed together. `signoff/pending` lists every open item
+with its figure.
 
 ![Top, routed, run T19](runs/tbu_top_routed.png)
 
@@ -37,23 +41,24 @@ view with a 10% derate, so those figures are estimates.
 | core clock, slice | 909 ps, setup and hold at SS and FF, both modes | func setup +6.1 ps SS, +89.8 ps TT, +134.0 ps FF; hold +24.5 ps SS, +6.1 ps FF; shift setup +9.10 ns SS | S10 sign-off (`SIGNOFF PASS`) |
 | core clock, top | 909 ps at each level and flat | routed sign-off: func setup -73.2 ps SS (TNS -12.27 ns), +61.6 ps TT, +107.3 ps FF; hold -24.3 ps SS, -18.9 ps TT, -27.8 ps FF | T19 sign-off (C4) |
 | slew, load, fanout | within the cell limits (slew 320 ps) | slice pass; top 37 pins over at SS (worst 484 ps), 21 at TT, 63 at FF; load pass | S10, T19 sign-off |
-| flat timing | 909 ps across both levels | SS setup -117.3 ps, hold +16.3 ps; FF setup +97.8 ps, hold -19.2 ps | T19 routed, `make checks` in C4 |
+| flat timing | 909 ps across both levels | SS setup -117.3 ps, hold -24.3 ps; FF setup +97.8 ps, hold -27.8 ps (flat check with slice registers out of the budgets' mean arrival) | T19 routed, record top_route_5 |
 | write throughput | 4 quad-attachment writes a cycle | 4.000 (both workload shapes) | bench `+test=workload`, `+test=workload_lighting` |
 | subpass read latency | at most 8 cycles | 6 cycles | bench `+test=subpass` |
 | resolve of one tile | 256 cycles | 256 cycles | bench `+test=resolve` |
-| unorm stage reserve | at least 250 ps at SS | +311.2 ps routed | S9 |
+| unorm stage reserve | at least 250 ps at SS | +311.2 ps routed; +4.6 ps after the rounding ECO | S9, U2 |
+| late change | ECO on the frozen slice, outline, pins, SRAMs and grid unchanged, at least 97% of its instances in place | 99.65% in place, 0 moved, 90 removed, 2,427 added, 9 Vt swaps; ECO sign-off passes every check but the release record; every FP16 input checked at 10, 8 and 2 bits, 11 rounding mutants caught | U2, `make eco-bench` |
 | merge loop | one cycle | +382.4 to +438.7 ps at SS, routed, no hold buffer on it | S9 |
 | slice utilization | 52% | 51.95% binding (scan netlist plus SRAMs), 53.5% routed | S8, S9 sign-off |
 | slice outline | aspect ratio at most 1.5 | 107.136 x 105.570 um (11,310 um2), 1.02, frozen | S8 |
 | slice size | about 22,000 cells | 23,812 placed cells, 2,217 flops, 8 SRAMs | S9 |
-| top size | about 17,000 cells (estimate corrected to 35,000) | 32,900 synthesized, 42,634 routed cells with clock tree and repair buffers | T19 |
+| top size | about 17,000 cells (estimate corrected to 35,000) | 32,900 synthesized, 42,634 routed cells with clock tree and repair buffers (T19); 32,660 synthesized with the resolve stations and the short collector loop | T19, `make top-synth` |
 | channels between slices | at most 12 um | 6.048 um, die 910.44 x 163.89 um | T7 |
 | reserved M6 tracks | every third track free in the slice | 0 of 699 slice M6 shapes on the 550 reserved tracks | S9 |
 | SLVT share | at most 35% of cells | slice 0%, top 3.2% routed, whole design 0.6% | C4 |
 | routing, top | no overflow, no violations | 0 overflow (13.58% of resources), 0 violations after detailed routing | T19 |
 | slice clock | SRAM clock pins balanced with their flops | -25.0 to +28.7 ps at SS, skew 19.3 ps, insertion 245.2 ps SS, 146.7 ps FF | S9 |
 | port register skew | top and slice registers within 30 ps | 16,957 pairs over 30 ps at SS (worst 270.5 ps), 18,814 at FF; sign-off port skew 72.9 ps against 45.45 ps | T19 routed |
-| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.239% VDD, 0.227% VSS; top VDD 2.79% (3.03% summed), VSS 1.64% (1.86% summed) | C4, T19 sign-off |
+| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.233% VDD, 0.232% VSS; top VDD 2.79%, VSS 1.64% routed; bump-fed grid 1.83% and 1.88% on T19 regridded | S11, T19 sign-off, record top_route_5 |
 | DRC, LVS | clean | slice DRC 0, LVS pass; top 0 router violations, sign-off DRC and LVS pass (deck on 313 of 1,564 windows) | S10, T19 sign-off |
 | coverage | 90% of lines and branches | top 99.84% and 99.65%, slice 99.64% and 99.28% | `make bench` in CI |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, the bypass of `u_south_reset_sync` caught by `+test=reset_core`; slice 27 of 30 and 16 of 20 with its own testbench, 26 and 15 by the top's alone (survivors listed in the specification, section 12.1) | `make bench` in CI |
@@ -79,6 +84,9 @@ floorplan check. It took 15 minutes on this machine.
 |---|---|
 | `make slice-final` | slice synthesis to GDS into `build/tbu_slice/` (stages `slice-place`, `slice-cts`, `slice-grt`, `slice-route`) |
 | `make slice-abstract` | the slice's LEF, Liberty per corner, netlist and insertion delays for the top |
+| `make eco-bench` | the late change's patches applied to a copy, its unit bench over every FP16 input, the top's bench and the rounding mutants |
+| `make slice-unorm-eco` | the late change as an ECO on the frozen routed slice into `build/tbu_slice_eco/` |
+| `make unmoved-share` | the share of the frozen slice's instances left in place by the ECO |
 | `make top-final` | top synthesis to GDS into `build/tbu_top/` (stages `top-place`, `top-cts`, `top-grt`, `top-route`) |
 | `make views` | hand-off views of the routed top into `build/views/tbu_top/` |
 | `make signoff` | every level to GDS, `signoff run` on each, then `make checks` |
