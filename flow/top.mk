@@ -44,6 +44,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) \
                        flow/scripts/scan_swap.tcl \
                        flow/tbu_top/outline.tcl \
                        flow/tbu_top/slices.tcl \
+                       flow/tbu_top/stations.tcl \
                        flow/tbu_top/synchronizers.tcl \
                        flow/tbu_top/pdn.tcl \
                        flow/tbu_top/stacks.tcl \

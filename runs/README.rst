@@ -47,5 +47,9 @@ T19  top    GDS, sign-off       -73.2     -12.27    -27.8      0         pass  1
 T20  top    global route        -89.1     -35.1     +10.0      0         n/a   149,212    top_route_4
 U1   slice  GDS, unorm dry run  n/a       n/a       n/a        0         n/a   11,310     unorm_eco_1
 U2   slice  GDS, unorm ECO      +4.60     0.00      +7.31      0         pass  11,310     unorm_eco_1
+S11  slice  sign-off            +6.1      0.00      +6.1       0         0     11,310     top_route_5
+T21  top    clock tree, lost    n/a       n/a       n/a        n/a       n/a   149,212    top_route_5
+T22  top    clock tree, stop    -71.2     -44.90    n/a        n/a       n/a   149,212    top_route_5
+T23  top    placement           -8.87     n/a       n/a        n/a       n/a   149,212    top_route_5
 ===  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 

@@ -20,6 +20,11 @@ T22    resolve stations, south reset synchronizer,  see section 6
        CUGR, bump-fed grid, measured slice views
 =====  ===========================================  =============================
 
+Run S11 is the slice's whole sign-off again, on the routed slice of C4,
+with the IR sources moved to the new stacks (section 5), the slice's own
+testbench and two bank controller faults added to its configuration. It
+ended ``SIGNOFF PASS tbu_slice: 30 passed``, with setup and hold +6.1 ps.
+
 T21 was not finished. Its make process was killed by a mistyped process
 pattern while a second build was started, and the tree stage's database and
 log were lost. The figures below for T21 are from its log as read while it
@@ -189,3 +194,41 @@ clock arrival that the port budgets count from, where sign-off leaves the
 slices out. With that fixed it reads SS hold -24.3 ps (was +16.3 ps) and FF
 hold -27.8 ps (was -19.2 ps), equal to the views. These flat figures come
 from the check run by hand on T19's files, not from ``make checks``.
+
+7  Run T22 and the placement trial T23
+======================================
+
+T22 was built from synthesis on commit ``bfa6b51`` with the CUGR routes,
+the bump-fed grid and the measured slice views (commit ``9e24146`` and
+those before it). Its synthesis gave 36,124 cells and its placement 44,052
+instances. The first attempt of its tree stage stopped on GRT-0076 (section
+3). The second attempt was stopped in the tree stage's setup repair, which
+made no progress for 1,100 iterations::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -200.570 |   -46384.0 |  -195958.0 |   2749 | u_port3/u_frag_buffer/h
+    1120* |      13 |     172 |       28 |      6 |     8 |    +0.0% |  -71.174 |   -44904.5 |   -87...
+
+That repair ran on placement wires after the second balancing, where every
+group is early by the drift it will gain on the routes (up to 139 ps for
+6_north), so it saw skews that the routes remove, and it could not meet
+them. T22 reached no global route, so its skews, setup and IR on routes
+were not measured. The repair after the tree must see the drift: either it
+runs after one full CUGR route in a fresh session, or the drift is given to
+it as clock latency. That is the next change, together with the cause of
+the two north outliers.
+
+The placement trial T23 (a build folder of its own, commit of this record)
+fenced each slice's request and data stations into a 1.4 um strip of the
+south band under that slice. The stations then sit at their slice's resolve
+pins (slice 0's data station at x 24 to 110 um, where T22 had it at 405 um),
+and the placement with ideal clocks reads a worst setup of -8.9 ps
+(``subpass0_rsp_valid``), with 41,250 placed instances on the short
+collector loop. It was judged at placement only.
+
+8  What stays open
+==================
+
+Every miss stands in ``signoff/pending`` with its T19 figure. None of the
+changes of this record has been routed together. The next build carries the
+resolve stations with their fences, the short collector loop, the CUGR routes
+with a repair that sees the drift, the bump-fed grid and the measured views.

@@ -44,3 +44,5 @@ foreach row [$block getRows] {
   }
 }
 utl::info FLW 912 "Removed $removed rows beside the slice row, [llength [$block getRows]] left in the bands"
+
+source $::env(TOP_FLOW_DIR)/stations.tcl
