@@ -594,7 +594,11 @@ All of them fit one ``clk`` period or, where they end at a slice, the slice
 budgets of section 10. The narrow control along the bands passes register
 stations all the same (sections 4 and 5.2), which the placer puts along
 these paths. The stations have no reset, because their sources stay in reset
-for longer than a cycle.
+for longer than a cycle. The resolve stations are the exception to the
+placer's choice: left free, it put the western slices' data stations beside
+the collector (run T22), so each slice's request and data stations are
+fenced into a strip of the south band under that slice, between its halo and
+the clock tap row (``flow/tbu_top/stations.tcl``).
 
 The resolve requests and data first ran straight between the collector and
 the slice pins, within the slice budgets on paper. In the routed top's
