@@ -30,6 +30,7 @@ include eco/eco.mk
 include flow/slice_unorm_eco.mk
 include flow/views.mk
 include flow/top.mk
+include flow/top_eco.mk
 include model/model.mk
 include checks/checks.mk
 

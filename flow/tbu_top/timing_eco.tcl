@@ -1,0 +1,397 @@
+# ============================================================================
+# timing_eco.tcl    Slew, hold and setup ECO on the routed top
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(TOP_ECO_DB)
+source $::env(LAYER_PARASITICS_FILE)
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Extraction and figures
+# ----------------------------------------------------------------------------
+
+# The technology LEF gives the cuts no resistance, so the platform's via
+# values (its setRC.tcl) are set for the extraction only, and the tech gets
+# its own values back after it. ASAP7 has one rule set, so every
+# corner reads the same SPEF.
+proc extract_wires {spef} {
+  set saved {}
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    set cut [[ord::get_db_tech] findLayer $layer]
+    lappend saved $cut [$cut getResistance]
+    $cut setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach {cut ohms} $saved {
+    $cut setResistance $ohms
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Pins over the slew, capacitance and fanout limits at one corner, by kind
+proc electrical_violations {corner report} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $corner > $report
+  set pins {slew {} capacitance {} fanout {}}
+  set kind ""
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> found]} {
+      set kind $found
+    } elseif {$kind ne "" && [string match "*VIOLATED*" $line]} {
+      dict lappend pins $kind [lindex $line 0]
+    }
+  }
+  close $file
+  return $pins
+}
+
+proc report_corners {stage} {
+  foreach corner $::env(CORNERS) {
+    set setup_ends [llength [find_timing_paths -path_delay max -scenes $corner \
+      -group_path_count 1000000 -endpoint_path_count 1 -slack_max -0.001]]
+    set hold_ends [llength [find_timing_paths -path_delay min -scenes $corner \
+      -group_path_count 1000000 -endpoint_path_count 1 -slack_max -0.001]]
+    set pins [electrical_violations $corner $::env(REPORTS_DIR)/eco_${stage}_${corner}_electrical.rpt]
+    report_checks -path_delay max -scenes $corner -group_path_count 20 -format end \
+      > $::env(REPORTS_DIR)/eco_${stage}_${corner}_setup.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 20 -format end \
+      > $::env(REPORTS_DIR)/eco_${stage}_${corner}_hold.rpt
+    utl::info FLW 761 [format "%-6s %-7s setup %7.1f ps TNS %9.1f ps %4d ends, hold %6.1f ps TNS %8.1f ps %4d ends, slew %3d cap %3d fanout %3d" \
+      $stage $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] $setup_ends \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner] $hold_ends \
+      [llength [dict get $pins slew]] [llength [dict get $pins capacitance]] [llength [dict get $pins fanout]]]
+  }
+}
+
+extract_wires $::env(RESULTS_DIR)/5_4_eco_before.spef
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean arrival at the built tree, so the
+# constraints are read once the extracted parasitics are in.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Sign-off holds scan_en and test_mode constant in both of its modes, so no
+# path that it times starts at them. The flow's own mode leaves them free,
+# and the repair would otherwise buffer their paths for nothing.
+set_false_path -from [get_ports {scan_en test_mode}]
+
+report_corners before
+
+# ----------------------------------------------------------------------------
+# Held clock network
+# ----------------------------------------------------------------------------
+
+# The nets and the cells that drive them are held. The registers and
+# slices on the leaves are not, because the resizer cannot buffer a net in
+# front of a held cell, and the check of changed nets below stops the stage
+# if one of them was resized.
+set clock_nets {}
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lappend clock_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set clock_cells [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+if {[llength $clock_nets] == 0} {
+  utl::error FLW 762 "no clock nets found"
+}
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+}
+dict for {name inst} $clock_cells {
+  $inst setDoNotTouch 1
+}
+utl::info FLW 763 "held: [llength $clock_nets] clock nets and the [dict size $clock_cells] cells that drive them"
+
+# ----------------------------------------------------------------------------
+# Layout snapshot
+# ----------------------------------------------------------------------------
+
+remove_fillers
+
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set pins_before {}
+set wired_before 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set pins_before [$net getName] [lsort $pins]
+  if {[$net getWire] ne "NULL"} {
+    incr wired_before
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The resizer estimates each net that it changes from its placement, and the
+# others keep their extracted parasitics.
+est::set_parasitics_src placement
+
+repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN) -verbose
+
+# On a routed design, repair_timing takes every net that it changes from
+# the global router. On T19 that stopped with GRT-0703 after repair_design
+# and crashed in setup repair, so the routed check is hidden during the
+# repair and changed nets are estimated from placement here too.
+rename design_is_routed design_is_routed_held
+proc design_is_routed {args} {
+  return 0
+}
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) \
+  -repair_tns $::env(TOP_ECO_TNS_END_PERCENT) -skip_buffer_removal -verbose
+repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN) -verbose
+
+# repair_design judges a driver by its own output, and leaves a net whose
+# wire alone breaks the limit at the far loads (112 um across the slice row
+# in u_tile_control in T19). Such a net gets a strong buffer beside its
+# driver.
+set long_nets {}
+foreach corner $::env(CORNERS) {
+  set pins [electrical_violations $corner $::env(REPORTS_DIR)/eco_wires_${corner}_electrical.rpt]
+  foreach pin [dict get $pins slew] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    if {![[sta::sta_to_db_net $net] isDoNotTouch]} {
+      dict set long_nets [get_full_name $net] $net
+    }
+  }
+}
+set micron [$block getDbUnitsPerMicron]
+dict for {name net} $long_nets {
+  foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    insert_buffer -buffer_cell $::env(TOP_ECO_WIRE_BUFFER) -net $name \
+      -buffer_name eco_wire -net_name eco_wire -location $location
+  }
+}
+utl::info FLW 769 "[dict size $long_nets] long nets buffered at their drivers"
+
+repair_timing -hold -setup_margin 0 -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
+rename design_is_routed ""
+rename design_is_routed_held design_is_routed
+report_corners repair
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# A Vt swap keeps the footprint and every pin shape, so a swapped cell keeps
+# its place. Only new and resized cells move: every other cell is locked for
+# the detailed placement and released after it.
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  list [$master getWidth] [$master getHeight] [lsort $shapes]
+}
+
+proc same_footprint {old_name new_name} {
+  set db [ord::get_db]
+  expr {[pin_shapes [$db findMaster $old_name]] eq [pin_shapes [$db findMaster $new_name]]}
+}
+
+set added   0
+set resized 0
+set swapped 0
+set changed_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+    dict set changed_cells $name 1
+    continue
+  }
+  set old_master [lindex [dict get $cells_before $name] 0]
+  set master [[$inst getMaster] getName]
+  if {$old_master ne $master} {
+    if {![same_footprint $old_master $master]} {
+      incr resized
+      dict set changed_cells $name 1
+      continue
+    }
+    incr swapped
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved 0
+dict for {name state} $cells_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && ![dict exists $changed_cells $name]
+      && [lrange [cell_state $inst] 1 2] ne [lrange $state 1 2]} {
+    incr moved
+    dict set changed_cells $name 1
+  }
+}
+set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+utl::info FLW 764 "$added cells added, $resized resized, $swapped swapped in place, $removed removed, $moved others moved"
+
+# ----------------------------------------------------------------------------
+# Changed nets
+# ----------------------------------------------------------------------------
+
+# A net has changed when its pins changed or one of its cells was added,
+# resized or moved. The held clock nets must not be among them.
+set changed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set pins {}
+  set touched {}
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    lappend pins $inst_name/[[$iterm getMTerm] getName]
+    if {[dict exists $changed_cells $inst_name]} {
+      lappend touched $inst_name
+    }
+  }
+  if {[llength $touched] == 0 && [dict exists $pins_before $name]
+      && [lsort $pins] eq [dict get $pins_before $name]} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    utl::error FLW 765 "the ECO changed clock net $name at $touched"
+  }
+  incr changed_nets
+}
+
+# Every signal net but the clock nets loses its wires. Routed around kept
+# wires, the new cells under the M2 wires of the scan enable nets gave the
+# detailed router 1.5 million markers in its first pass on T19, and a pass
+# over the die costs the same whether it routes two nets or all of them.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 766 "$changed_nets changed nets; wires of $destroyed of the $wired_before wired nets removed, clock wires kept"
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The global router routes only the nets without wires, and the detailed
+# router keeps the wired clock nets in its first passes.
+source $::env(TOP_FLOW_DIR)/route_layers.tcl
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt \
+  -congestion_iterations 30 -verbose
+
+# The detailed router can stop with DRT-1231 on a pin of a net that kept its
+# wires, which here can only be a clock net. That net then loses its wires
+# too and the route starts again, and the log names it.
+proc route_details {} {
+  set block [ord::get_db_block]
+  set restarts 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]
+        || [incr restarts] > $::env(TOP_ECO_ROUTE_RESTARTS)} {
+      utl::error FLW 767 "detailed route failed after $restarts restarts: $message"
+    }
+    set slash [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net   [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] eq "NULL"} {
+      utl::error FLW 771 "DRT-1231 on $pin, whose net [$net getName] has no wires"
+    }
+    utl::warn FLW 768 "DRT-1231 on $pin: wires of [$net getName] removed, route restarted"
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+route_details
+
+set iteration 0
+while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  route_details
+  incr iteration
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 770 "the ECO left unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
+dict for {name inst} $clock_cells {
+  $inst setDoNotTouch 0
+}
+
+extract_wires $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_corners after
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

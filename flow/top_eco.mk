@@ -1,0 +1,65 @@
+# ============================================================================
+# top_eco.mk    Top timing ECO on the routed database
+# ============================================================================
+# Included by the root Makefile after top.mk.
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+TOP_ECO_VARIANT = eco
+TOP_ECO_START   = $(TOP_RESULTS)/6_final.odb
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/tbu_top/$(TOP_ECO_VARIANT)
+TOP_ECO_FINAL   = $(TOP_ECO_RESULTS)/6_final
+
+# The repair aims 5 ps and 5% past each limit. That covers the reroute of
+# the changed nets and the gap between the stage's three-corner session and
+# sign-off's one corner a session, whose port budgets count from a register
+# chosen per corner (up to 1.8 ps of hold on T19).
+TOP_ECO_SETTINGS = TOP_ECO_DB=$(TOP_ECO_START) \
+                   TOP_ECO_SLEW_MARGIN=5 \
+                   TOP_ECO_CAP_MARGIN=5 \
+                   TOP_ECO_SETUP_MARGIN=5 \
+                   TOP_ECO_HOLD_MARGIN=5 \
+                   TOP_ECO_TNS_END_PERCENT=100 \
+                   TOP_ECO_WIRE_BUFFER=BUFx12f_ASAP7_75t_R \
+                   TOP_ECO_ROUTE_RESTARTS=10
+
+# Sign-off times slow, typical and fast, and the flow loads slow and fast
+# only, so the stage adds the typical corner.
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) DONT_USE_CELLS='$(TOP_DONT_USE)'
+TOP_ECO_CORNERS = CORNERS='slow typical fast' \
+                  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(TOP_SLICE_ABSTRACT)/tbu_slice_typical.lib'
+
+TOP_ECO_INPUTS = $(TOP_SETTINGS) \
+                 flow/top_eco.mk \
+                 $(TOP_ECO_START) \
+                 $(TOP_ABSTRACT_VIEWS) \
+                 constraints/tbu_top.sdc \
+                 flow/tbu_top/timing_eco.tcl \
+                 flow/tbu_top/route_layers.tcl
+
+.PHONY: top-eco
+
+# ----------------------------------------------------------------------------
+# Repair and route
+# ----------------------------------------------------------------------------
+
+$(TOP_STAMPS)/eco.sha256: $(TOP_RESULTS)/6_final.gds FORCE
+	$(call top_stamp,$(TOP_ECO_INPUTS))
+
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha256
+	rm -f $@ $(TOP_ECO_RESULTS)/6_*
+	$(TOP_ECO_ORFS) $(TOP_ECO_CORNERS) $(TOP_ECO_SETTINGS) \
+	  run RUN_SCRIPT=flow/tbu_top/timing_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# The flow's own final stage writes 6_final.odb, .v, .def and .spef of the
+# variant and merges the slice GDS into its GDS.
+$(TOP_ECO_FINAL).gds: $(TOP_ECO_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
+	$(TOP_ECO_ORFS) do-finish do-gds
+
+top-eco: $(TOP_ECO_FINAL).gds
