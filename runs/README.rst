@@ -51,5 +51,6 @@ S11  slice  sign-off            +6.1      0.00      +6.1       0         0     1
 T21  top    clock tree, lost    n/a       n/a       n/a        n/a       n/a   149,212    top_route_5
 T22  top    clock tree, stop    -71.2     -44.90    n/a        n/a       n/a   149,212    top_route_5
 T23  top    placement           -8.87     n/a       n/a        n/a       n/a   149,212    top_route_5
+E1   top    ECO repair, T19     -34.0     -3.64     +5.0       n/a       n/a   149,212    top_route_5
 ===  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 

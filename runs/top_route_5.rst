@@ -225,7 +225,27 @@ and the placement with ideal clocks reads a worst setup of -8.9 ps
 (``subpass0_rsp_valid``), with 41,250 placed instances on the short
 collector loop. It was judged at placement only.
 
-8  What stays open
+8  Timing ECO stage on T19
+=========================
+
+The scripted timing ECO of the top (``make top-eco``, ``flow/top_eco.mk``)
+reads the routed database, extracts it, loads slow, typical and fast in one
+session, holds the clock network, and repairs slew, hold at every corner
+and setup before it routes the changed nets again. On a copy of T19 its
+own timing after repair, before routing, read::
+
+    [INFO FLW-0761] repair slow    setup   -34.0 ps TNS   -3644.2 ps  301 ends, hold    6.2 ps TNS      0.0 ps    0 ends, slew   0 cap   0 fanout   0
+    [INFO FLW-0761] repair typical setup    55.4 ps TNS       0.0 ps    0 ends, hold    7.2 ps TNS      0.0 ps    0 ends, slew   0 cap   0 fanout   0
+    [INFO FLW-0761] repair fast    setup    95.8 ps TNS       0.0 ps    0 ends, hold    5.0 ps TNS      0.0 ps    0 ends, slew   0 cap   0 fanout   0
+    [INFO FLW-0764] 727 cells added, 27 resized, 258 swapped in place, 0 removed, 0 others moved
+
+T19's sign-off had read -73.2 ps of setup at SS. After the repair the
+stage's own timing read -34.0 ps, with hold and slew met at every corner. The stage then took the wires of
+45,613 of the 46,247 routed nets off (the clock wires were kept) and was
+still routing them when this record was written, so no routed figure or
+sign-off run exists for it.
+
+9  What stays open
 ==================
 
 Every miss stands in ``signoff/pending`` with its T19 figure. None of the
