@@ -88,6 +88,7 @@ floorplan check. It took 15 minutes on this machine.
 | `make slice-unorm-eco` | the late change as an ECO on the frozen routed slice into `build/tbu_slice_eco/` |
 | `make unmoved-share` | the share of the frozen slice's instances left in place by the ECO |
 | `make top-final` | top synthesis to GDS into `build/tbu_top/` (stages `top-place`, `top-cts`, `top-grt`, `top-route`) |
+| `make top-eco` | the scripted timing ECO on the routed top (slew, hold at three corners, setup), results under `build/tbu_top/results/asap7/tbu_top/eco/` |
 | `make views` | hand-off views of the routed top into `build/views/tbu_top/` |
 | `make signoff` | every level to GDS, `signoff run` on each, then `make checks` |
 | `make checks` | the project's own checks: flat timing and port register skew, scan shift, four-state reset, design figures |
