@@ -307,8 +307,8 @@ detailed_placement
 # The stages just set would be routed round the slices again by the
 # incremental router, and a second CUGR route in one session counts the
 # first one's usage again (17,921 overflow and GRT-0076 in run T22). So the
-# tree is reported and repaired on placement wires, and the routing stage
-# routes the whole design afresh.
+# tree is reported on placement wires here, and the routing stage routes the
+# whole design afresh.
 report_band_skew "after the tree, placement wires"
 
 # ----------------------------------------------------------------------------
@@ -316,19 +316,19 @@ report_band_skew "after the tree, placement wires"
 # ----------------------------------------------------------------------------
 
 # The port budgets count from the registers' mean arrival, which exists only
-# now, so the constraints are read again before timing repair.
+# now, so the constraints are read again.
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_clock_wires
 
 # ----------------------------------------------------------------------------
-# Repair
+# Clock cells held
 # ----------------------------------------------------------------------------
 
-# From here on no legalization may move a clock cell, since the
-# incremental router would take its nets round the slices again.
-set clock_cells {}
+# No later legalization may move a clock cell, since the incremental router
+# would take its nets round the slices again.
+set clock_cells 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -337,37 +337,17 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus FIRM
-      dict set clock_cells [$inst getName] 1
+      incr clock_cells
     }
   }
 }
-utl::info FLW 987 "[dict size $clock_cells] clock cells fixed"
+utl::info FLW 987 "$clock_cells clock cells fixed"
 
-repair_timing_helper
-
-# The port reset synchronizers are fixed in the top row, and repair may
-# upsize them into their neighbours. They are released for this
-# legalization and fixed again after it.
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[dict exists $clock_cells [$inst getName]]} {
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-    lappend fixed $inst
-    $inst setPlacementStatus PLACED
-  }
-}
-start_clock_edit
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus FIRM
-}
-check_placement -verbose
-end_clock_edit
-
-report_band_skew "after repair"
-
+# Timing is not repaired here. On placement wires every group is early by
+# the drift that it gains on the routes (up to 139 ps in run T22), so the
+# repair saw skews that the routes remove and made no progress in 1,100
+# iterations. The routing stage repairs setup and hold on its CUGR routes,
+# where the drift is in the clock arrivals.
 report_tns -max
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -format end -group_path_count 3
