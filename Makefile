@@ -31,6 +31,7 @@ include flow/slice_unorm_eco.mk
 include flow/views.mk
 include flow/top.mk
 include flow/top_eco.mk
+include flow/top_unorm.mk
 include model/model.mk
 include checks/checks.mk
 
@@ -101,7 +102,8 @@ views: $(TOP_FINAL).gds
 # ----------------------------------------------------------------------------
 
 # Every level to GDS, the sign-off command on each, then the project's own
-# checks. The slice's sign-off runs beside the top's build. A failing step
+# checks, for the frozen build and then for the build with the rounding
+# ECO. The slice's sign-off runs beside the top's build. A failing step
 # does not stop the later ones, and the target fails at the end if any step
 # failed.
 SIGNOFF_SLICE_THREADS = 6
@@ -117,6 +119,19 @@ signoff:
 	tail -3 build/signoff_tbu_slice.log; \
 	signoff run signoff/tbu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || failed="$$failed tbu_top"; \
 	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory slice-unorm-eco top-unorm || failed="$$failed unorm"; \
+	signoff run signoff/tbu_slice_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/tbu_slice-base \
+	  || failed="$$failed tbu_slice-base"; \
+	signoff run signoff/tbu_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/tbu_top-unorm \
+	  || failed="$$failed tbu_top-unorm"; \
+	$(MAKE) --no-print-directory -k checks CHECK_RUN=unorm \
+	  CHECK_SLICE_NETLIST=build/signoff/tbu_slice-base/layout/final.v \
+	  CHECK_SLICE_SPEF='build/signoff/tbu_slice-base/parasitics/$$$$corner.spef' \
+	  CHECK_SLICE_DB=$(UNORM_ECO_RESULTS)/6_final.odb CHECK_SLICE_REPORT=build/signoff/tbu_slice-base/report.json \
+	  CHECK_TOP_NETLIST=build/signoff/tbu_top-unorm/layout/final.v \
+	  CHECK_TOP_SPEF='build/signoff/tbu_top-unorm/parasitics/$$$$corner.spef' \
+	  CHECK_TOP_DB=$(TOP_UNORM_RESULTS)/6_final.odb CHECK_TOP_REPORT=build/signoff/tbu_top-unorm/report.json \
+	  || failed="$$failed checks-unorm"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

@@ -70,7 +70,7 @@ view with a 10% derate, so those figures are estimates.
 The project needs these tools, which the machine provides:
 
 * `signoff`, the sign-off command. Only its `SIGNOFF PASS` is sign-off.
-  The configurations are `signoff/tbu_slice.toml` and `signoff/tbu_top.toml`.
+  The configurations are `signoff/tbu_slice.toml` and `signoff/tbu_top.toml`, and for the rounding ECO `signoff/tbu_slice_eco.toml` and `signoff/tbu_top_eco.toml`.
 * OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD,
   Yosys, Verilator and Icarus Verilog.
 * `rumur` (Debian package) for `make model`.
@@ -86,11 +86,12 @@ floorplan check. It took 15 minutes on this machine.
 | `make slice-abstract` | the slice's LEF, Liberty per corner, netlist and insertion delays for the top |
 | `make eco-bench` | the late change's patches applied to a copy, its unit bench over every FP16 input, the top's bench and the rounding mutants |
 | `make slice-unorm-eco` | the late change as an ECO on the frozen routed slice into `build/tbu_slice_eco/` |
+| `make top-unorm` | the changed slice's views (`build/tbu_slice_eco/abstract/`) and the routed top with the changed slice's GDS, under `build/tbu_top/results/asap7/tbu_top/unorm/` (not yet run) |
 | `make unmoved-share` | the share of the frozen slice's instances left in place by the ECO |
 | `make top-final` | top synthesis to GDS into `build/tbu_top/` (stages `top-place`, `top-cts`, `top-grt`, `top-route`) |
 | `make top-eco` | the scripted timing ECO on the routed top (slew, hold at three corners, setup), results under `build/tbu_top/results/asap7/tbu_top/eco/` |
 | `make views` | hand-off views of the routed top into `build/views/tbu_top/` |
-| `make signoff` | every level to GDS, `signoff run` on each, then `make checks` |
+| `make signoff` | every level to GDS, `signoff run` on each, then `make checks`, for the frozen build and then for the build with the rounding ECO (`signoff/tbu_slice_eco.toml`, `signoff/tbu_top_eco.toml`) |
 | `make checks` | the project's own checks: flat timing and port register skew, scan shift, four-state reset, design figures |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` at both levels |
 | `make early` | `signoff run --early` on the placed slice and the synthesized top |
