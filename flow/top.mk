@@ -157,6 +157,8 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 # Routing
 # ----------------------------------------------------------------------------
 
+TOP_GRT_INPUTS += flow/tbu_top/pre_global_route.tcl
+
 $(TOP_STAMPS)/grt.sha256: $(TOP_RESULTS)/4_cts.odb FORCE
 	$(call top_stamp,$(TOP_GRT_INPUTS),Finishing)
 

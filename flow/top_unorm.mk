@@ -32,12 +32,16 @@ UNORM_ABSTRACT_OUTPUTS = $(UNORM_ABSTRACT_VIEWS) \
 # Views of the changed slice
 # ----------------------------------------------------------------------------
 
-# One openroad session for each corner, as for the frozen slice
-$(UNORM_ABSTRACT_OUTPUTS) &: $(UNORM_ECO_RESULTS)/6_final.gds flow/tbu_top/slice_abstract.tcl flow/tbu_slice/slice_timing.tcl
+# One openroad session for each corner, as for the frozen slice. The ECO's
+# 6_final.sdc is the project's own, which propagates the clock only once
+# the tree is built. Read without that flag, the views had no insertion
+# delay (0.0 ps at SS).
+$(UNORM_ABSTRACT_OUTPUTS) &: $(UNORM_ECO_RESULTS)/6_final.gds flow/top_unorm.mk flow/tbu_top/slice_abstract.tcl flow/tbu_slice/slice_timing.tcl
 	@mkdir -p $(UNORM_ABSTRACT)
+	{ echo 'set ::clock_tree_built 1'; cat $(UNORM_ECO_RESULTS)/6_final.sdc; } > $(UNORM_ABSTRACT)/slice_routed.sdc
 	for corner in slow typical fast; do \
 	  FLOW_HOME=$(FLOW_HOME) ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(UNORM_ABSTRACT) \
-	  ABSTRACT_DB=$(UNORM_ECO_RESULTS)/6_final.odb ABSTRACT_SDC=$(UNORM_ECO_RESULTS)/6_final.sdc \
+	  ABSTRACT_DB=$(UNORM_ECO_RESULTS)/6_final.odb ABSTRACT_SDC=$(UNORM_ABSTRACT)/slice_routed.sdc \
 	  ABSTRACT_SPEF=$(UNORM_ECO_RESULTS)/6_final.spef \
 	  openroad -no_init -threads $(VIEWS_THREADS) -exit flow/tbu_top/slice_abstract.tcl \
 	    > $(UNORM_ABSTRACT)/$$corner.log 2>&1 || { tail -20 $(UNORM_ABSTRACT)/$$corner.log; exit 1; }; \

@@ -174,7 +174,7 @@ export TNS_END_PERCENT            = 10
 # Routing
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL         = $(TOP_FLOW_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL         = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS            = $(TOP_GLOBAL_ROUTE_ARGS)
 
 # Repair judges slew and load on estimated wires. On the extracted wires of
