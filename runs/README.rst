@@ -14,8 +14,11 @@ FF.
 Runs S3 and S4 came from scratch folders with one synthesis setting changed.
 Runs C1 and C4 are ``make signoff`` from an empty build folder. The C rows
 give the slice's sign-off figures, and the top of run C4 is T19. The U rows
-are the rounding unorm ECO on the routed slice of C4, and U1 was not signed
-off.
+are the rounding unorm ECO on the routed slice of C4 (U3 on S12), and U1
+was not signed off. S12, U3 and T24 were built from an empty build folder
+on a new machine. T24's clock tree row is timed on placement wires after
+the second balancing, where every group is early by the drift that it
+gains on the routes, so it overstates the misses (record top_route_6).
 
 ===  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 run  level  stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC   die (um2)  record
@@ -52,5 +55,9 @@ T21  top    clock tree, lost    n/a       n/a       n/a        n/a       n/a   1
 T22  top    clock tree, stop    -71.2     -44.90    n/a        n/a       n/a   149,212    top_route_5
 T23  top    placement           -8.87     n/a       n/a        n/a       n/a   149,212    top_route_5
 E1   top    ECO repair, T19     -34.0     -3.64     +5.0       n/a       n/a   149,212    top_route_5
+S12  slice  GDS, sign-off       +6.1      0.00      +6.1       0         0     11,310     top_route_6
+U3   slice  GDS, unorm ECO      +4.60     0.00      +7.31      0         pass  11,310     top_route_6
+T24  top    placement           -8.87     -0.05     -18.1      n/a       n/a   149,212    top_route_6
+T24  top    clock tree          -493.5    -413.9    -587.5     n/a       n/a   149,212    top_route_6
 ===  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 

@@ -4,11 +4,14 @@
 
 source $::env(TOP_FLOW_DIR)/route_layers.tcl
 
-# Now and then CUGR leaves a net whose route misses a pin without any
-# GRT-0304 warning, and repair then stops on it (RSZ-0074 on a three-pin
-# scan net in the routing stage of run T24). The repair commands are
-# wrapped: on that error the net is routed again by the incremental
-# router and the command runs again.
+# Now and then repair stops on a net whose global route it can't follow
+# to every pin (RSZ-0074 on three-pin scan nets driven from a flop's QN in
+# run T24), though the router reports the net as routed. The repair
+# commands are wrapped. On that error the net is first routed again by the
+# incremental router. If the error comes back on the same net, repair is
+# kept off it with dont_touch, and the net is left to the timing ECO stage
+# after detailed routing. Every such net is listed in the log (FLW-0973 and
+# FLW-0976).
 proc reroute_net {name} {
   set block [ord::get_db_block]
   set net   [$block findNet [string map {\\ {}} $name]]
@@ -25,13 +28,14 @@ proc reroute_net {name} {
   estimate_parasitics -global_routing
 }
 
+set ::top_rerouted {}
 foreach command {repair_design repair_timing} {
   if {[info commands ::top_$command] ne ""} {
     continue
   }
   rename ::$command ::top_$command
   proc ::$command {args} [string map [list COMMAND $command] {
-    for {set attempt 1} {$attempt <= 20} {incr attempt} {
+    for {set attempt 1} {$attempt <= 60} {incr attempt} {
       utl::teeStringBegin
       set failed [catch {::top_COMMAND {*}$args} message]
       set log [utl::teeStringEnd]
@@ -41,9 +45,15 @@ foreach command {repair_design repair_timing} {
       if {![regexp {RSZ-0074\][^\n]*? and net '([^']+)'} $log line name]} {
         error $message
       }
+      if {[dict exists $::top_rerouted $name]} {
+        utl::warn FLW 976 "COMMAND stopped on net $name again, kept out of repair (attempt $attempt)"
+        [[ord::get_db_block] findNet [string map {\\ {}} $name]] setDoNotTouch 1
+        continue
+      }
+      dict set ::top_rerouted $name 1
       utl::warn FLW 973 "COMMAND stopped on net $name, routed again (attempt $attempt)"
       reroute_net $name
     }
-    utl::error FLW 975 "COMMAND stopped on unrouted nets 20 times"
+    utl::error FLW 975 "COMMAND stopped on unrouted nets 60 times"
   }]
 }

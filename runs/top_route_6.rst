@@ -1,0 +1,126 @@
+==========================================================
+ Run T24: the top from synthesis on the short resolve loop
+==========================================================
+
+1  What was run
+===============
+
+The build machine was replaced, and the build folder was empty. Every
+result of this record was built again from the committed files.
+
+=====  ============================================  ==========================
+run    command and inputs                            reached
+=====  ============================================  ==========================
+S12    ``make slice-abstract`` from an empty build,  GDS, views, sign-off
+       then ``signoff run signoff/tbu_slice.toml``
+U3     ``make slice-unorm-eco slice-unorm-abstract``  ECO GDS, views, sign-off
+       on S12
+T24    ``make top-final`` on S12's views: fenced     see section 4
+       resolve stations, 7 credits, CUGR routes
+=====  ============================================  ==========================
+
+2  The slice again (S12)
+========================
+
+The rebuilt slice is the database of C4 and S11 figure for figure. The
+flow's final report reads a worst setup slack of +2.24 ps, as in S10, and
+the whole sign-off run ends::
+
+    figures: ... synth_cells=22674 die_area_um2=11310 ... power_mw=28.482 period_ns=0.909 setup_slack_ns=0.006132 hold_slack_ns=0.006088 ...
+    SIGNOFF PASS tbu_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The slice's views give an insertion delay of 245.2 ps at SS, as before.
+The slice and its views took about 55 minutes on 8 threads, beside a CI run.
+
+3  The rounding ECO again (U3)
+==============================
+
+The late change on S12 repeats U2 exactly::
+
+    [INFO FLW-0922] unorm stage, routed, extracted, slow: setup 4.6 ps, hold 161.4 ps
+    unmoved_share: 25906 of 25996 frozen cells in place (99.65%), 0 moved, 90 removed, 9 resized in place, 2427 added
+
+The changed slice's views are written by ``make slice-unorm-abstract``
+(``flow/top_unorm.mk``). Their first version had no insertion delay at all
+(0.0 ps), because the ECO's final SDC is the project's own, which
+propagates the clock only once ``::clock_tree_built`` is set. With the flag
+the changed slice reads 247.0 ps at SS, 1.8 ps more than the frozen one.
+``make top-unorm`` then copies the routed top, checks that the changed
+slice's LEF has the frozen pins, and merges the changed slice's GDS. The
+sign-off of that build (``signoff/tbu_top_eco.toml``, ``[frozen]`` on the
+top build) has not run, because no routed top of this RTL exists yet.
+
+4  Run T24
+==========
+
+Synthesis gave 32,668 cells (32,660 without the slices), and placement
+41,250 instances with a worst setup slack of -8.87 ps on ideal clocks, the
+figures of trial T23. The station fences held 152 cells under each slice.
+
+4.1  Clock drift
+----------------
+
+The tree stage balanced the groups on placement wires, measured their
+drift on one CUGR route, and balanced again on placement wires against
+the common target less each drift. The drift at SS:
+
+======  ========  ========  ==========
+column  north     south     slice pin
+======  ========  ========  ==========
+0       1.0       24.6      15.7
+1       1.5       n/a       15.9
+2       -10.1     23.1      6.9
+3       -8.4      23.7      7.4
+4       133.7     81.3      70.5
+5       50.7      77.3      65.9
+6       129.1     76.7      59.5
+7       43.6      68.9      59.6
+======  ========  ========  ==========
+
+Every group of columns 4 to 7 drifts about 55 ps more than its neighbour
+in columns 0 to 3, the slice pins too, so the cause lies in the trunk
+above the taps. The trunk's global routes on T24's tree database, routed
+again by CUGR in a session of their own, show it::
+
+    clk_trunk_2_net   guides M1 2 M2 2 M3 2 M4 2 M5 2 M6 5 M7 2  x 228.0-342.0 y 9.1-22.2
+    clk_trunk_3_net   guides M1 3 M2 3 M3 3 M4 3 M5 2 M6 1      x 115.1-342.0 y 21.7-22.2
+    clk_trunk_6_net   guides M1 2 M2 2 M3 2 M4 5 M5 2           x 568.9-681.7 y 8.0-22.2
+    clk_trunk_7_net   guides M1 3 M2 3 M3 3 M4 8 M5 3           x 567.7-794.6 y 4.6-22.2
+
+The western trunk runs its long spans on M6 and M7. The eastern trunk runs
+its 113 um and 227 um spans on M4, the thinnest horizontal layer that
+clocks may use, with a detour of up to 17 um south. CUGR picks the layer
+per net, so the two halves of a balanced trunk differ by about 55 ps. The
+tap nets themselves cross the slice row straight on M7 (``clk_tap_4_net``
+x 510.7 to 512.4 um, y 21.7 to 135.7 um). The extra 60 to 80 ps of the
+4_north and 6_north groups lie below their column roots and were not
+traced.
+
+Since the largest drift sets the common target, the second balancing
+raised it from 608.2 ps to 735.2 ps at SS and put 3 to 16 stages in front
+of every group, which then ended about 15 to 27 ps late at SS and 15 to
+28 ps early at FF. The fix that follows is a trunk routed on M6 and M7
+only, so that its latency no longer depends on the router's choice of
+layer.
+
+4.2  Routing stage
+------------------
+
+The tree stage no longer repairs timing on placement wires (T22's repair
+there made no progress in 1,100 iterations). Its own timing after the
+second balancing shows why: on placement wires every group is early by
+its drift, and the report read -493.5 ps of setup and -587.5 ps of hold.
+The routing stage repairs on its CUGR routes, where the drift is in the
+clock arrivals.
+
+Its first attempt stopped in repair::
+
+    [INFO FLW-0971] 0 nets with uncovered pins routed again after CUGR
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_axi_regs/read_offset_q\[9\]$_DFF_P_/QN' and net 'u_axi_regs/_083_' at grid (2565, 21945): found route to 1 pins, expected 2
+
+CUGR had left this three-pin scan net short of a pin without a GRT-0304
+warning, so the existing pass that routes such nets again did not see it.
+A second CUGR route of the same database in a session of its own covered
+every pin of the net. The routing stage now wraps ``repair_design`` and
+``repair_timing``: on RSZ-0074 the net is routed again by the incremental
+router and the command runs again (``flow/tbu_top/pre_global_route.tcl``).
