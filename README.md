@@ -14,18 +14,23 @@ The design is **not signed off**. The RTL is frozen, with the slice outline
 at 107.136 x 105.570 um (11,310 um2), apart from the top's resolve path,
 changed after freeze with the report lines in the specification's change
 table. The slice is routed to GDS, repaired by a scripted timing ECO, and
-its whole sign-off run gives `SIGNOFF PASS` (runs S10, C4 and S11). The
-late change (FP16 to unorm rounding to nearest even) is a scripted ECO on
-the frozen routed slice that keeps 99.65% of its cells in place, and its
-own sign-off passes every check but the record that a release run writes
-(run U2). The last routed top (run T19) gives `SIGNOFF OPEN` (26 passed):
-setup at SS from the slices' resolve data into the collector, hold at the
-ports, slew on 37 pins, the top's VDD drop and port register skew stay
-open, and flat timing fails on the same paths. The fixes since then (resolve
-stations, CUGR routes that take the north clock feeds across the slices,
-the bump-fed grid, boundary arcs of the slice views measured at the pins)
-have not yet been routed together. `signoff/pending` lists every open item
-with its figure.
+its whole sign-off run gives `SIGNOFF PASS` (runs S10, C4, S11, and S12,
+which rebuilt it from an empty build folder on a new machine with the same
+figures). The late change (FP16 to unorm rounding to nearest even) is a
+scripted ECO on the frozen routed slice that keeps 99.65% of its cells in
+place (runs U2 and U3), and its own sign-off passes every check but the
+record that a release run writes. The top with the changed slice (`make
+top-unorm`, `signoff/tbu_top_eco.toml`) has not been built, since no routed
+top of the present RTL exists. The last routed top (run T19, older RTL)
+gives `SIGNOFF OPEN` (26 passed): setup at SS from the slices' resolve data
+into the collector, hold at the ports, slew on 37 pins, the top's VDD drop
+and port register skew stay open, and flat timing fails on the same paths.
+Run T24 built the present RTL (resolve stations fenced under the slices,
+CUGR routes, the bump-fed grid, the measured slice views) through the clock
+tree. Its routing stage first stopped in repair on nets that it could not
+follow (record top_route_6), and the eastern half of its clock trunk was
+routed on M4, which raised every group's clock target by about 55 ps.
+`signoff/pending` lists every open item with its figure.
 
 ![Top, routed, run T19](runs/tbu_top_routed.png)
 
@@ -46,7 +51,7 @@ view with a 10% derate, so those figures are estimates.
 | subpass read latency | at most 8 cycles | 6 cycles | bench `+test=subpass` |
 | resolve of one tile | 256 cycles | 256 cycles | bench `+test=resolve` |
 | unorm stage reserve | at least 250 ps at SS | +311.2 ps routed; +4.6 ps after the rounding ECO | S9, U2 |
-| late change | ECO on the frozen slice, outline, pins, SRAMs and grid unchanged, at least 97% of its instances in place | 99.65% in place, 0 moved, 90 removed, 2,427 added, 9 Vt swaps; ECO sign-off passes every check but the release record; every FP16 input checked at 10, 8 and 2 bits, 11 rounding mutants caught | U2, `make eco-bench` |
+| late change | ECO on the frozen slice, outline, pins, SRAMs and grid unchanged, at least 97% of its instances in place | 99.65% in place, 0 moved, 90 removed, 2,427 added, 9 Vt swaps; ECO sign-off passes every check but the release record; every FP16 input checked at 10, 8 and 2 bits, 11 rounding mutants caught | U2, U3, `make eco-bench` |
 | merge loop | one cycle | +382.4 to +438.7 ps at SS, routed, no hold buffer on it | S9 |
 | slice utilization | 52% | 51.95% binding (scan netlist plus SRAMs), 53.5% routed | S8, S9 sign-off |
 | slice outline | aspect ratio at most 1.5 | 107.136 x 105.570 um (11,310 um2), 1.02, frozen | S8 |
