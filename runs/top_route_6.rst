@@ -50,6 +50,14 @@ slice's LEF has the frozen pins, and merges the changed slice's GDS. The
 sign-off of that build (``signoff/tbu_top_eco.toml``, ``[frozen]`` on the
 top build) has not run, because no routed top of this RTL exists yet.
 
+The ECO slice's own sign-off on U3 ends as U2 did::
+
+    figures: ... synth_cells=24112 die_area_um2=11310 ... power_mw=29.243 period_ns=0.909 setup_slack_ns=0.004604 hold_slack_ns=0.007314 ... frozen_cells_displaced_pct=0.37796
+    SIGNOFF OPEN tbu_slice-base (not signed off): 29 passed; open: record; not applicable: antenna, rebuilt, levels, faults
+
+The open record is the row that a release run from a clean checkout
+writes into ``runs/signoff.csv``.
+
 4  Run T24
 ==========
 

@@ -12,12 +12,22 @@ source $::env(TOP_FLOW_DIR)/route_layers.tcl
 # kept off it with dont_touch, and the net is left to the timing ECO stage
 # after detailed routing. Every such net is listed in the log (FLW-0973 and
 # FLW-0976).
-proc reroute_net {name} {
+
+# The error message escapes brackets in a name, and the database keeps
+# some names escaped (a bus bit of the slice ports) and some not.
+proc find_named_net {name} {
   set block [ord::get_db_block]
-  set net   [$block findNet [string map {\\ {}} $name]]
-  if {$net eq "NULL"} {
-    utl::error FLW 974 "no net $name to route again"
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
   }
+  utl::error FLW 974 "no net $name in the database"
+}
+
+proc reroute_net {name} {
+  set net [find_named_net $name]
   ::top_global_route -start_incremental
   set iterm [lindex [$net getITerms] 0]
   set inst  [$iterm getInst]
@@ -47,7 +57,7 @@ foreach command {repair_design repair_timing} {
       }
       if {[dict exists $::top_rerouted $name]} {
         utl::warn FLW 976 "COMMAND stopped on net $name again, kept out of repair (attempt $attempt)"
-        [[ord::get_db_block] findNet [string map {\\ {}} $name]] setDoNotTouch 1
+        [find_named_net $name] setDoNotTouch 1
         continue
       }
       dict set ::top_rerouted $name 1
