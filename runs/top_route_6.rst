@@ -126,9 +126,22 @@ Its first attempt stopped in repair::
     [INFO FLW-0971] 0 nets with uncovered pins routed again after CUGR
     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_axi_regs/read_offset_q\[9\]$_DFF_P_/QN' and net 'u_axi_regs/_083_' at grid (2565, 21945): found route to 1 pins, expected 2
 
-CUGR had left this three-pin scan net short of a pin without a GRT-0304
-warning, so the existing pass that routes such nets again did not see it.
-A second CUGR route of the same database in a session of its own covered
-every pin of the net. The routing stage now wraps ``repair_design`` and
-``repair_timing``: on RSZ-0074 the net is routed again by the incremental
-router and the command runs again (``flow/tbu_top/pre_global_route.tcl``).
+CUGR had reported every pin covered (FLW-0971 counts the GRT-0304 nets),
+and a second CUGR route of the same database in a session of its own
+covered every pin of this net. A first wrapper routed such a net again by
+the incremental router and ran repair again. The same nets failed again
+after that reroute, so the wrapper now keeps a net that fails twice out of
+repair with dont_touch and leaves it to the timing ECO stage
+(``flow/tbu_top/pre_global_route.tcl``). Each retry starts
+``repair_design`` over. The third attempt of the stage was stopped after
+21 minutes at net 21,000 of 42,110, with 44 retries on 27 nets::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_resolve_collector/fifo_data\[1040\]$_DFFE_PP_/QN' and net 'u_resolve_collector/_00553_' ...
+    [WARNING FLW-0973] repair_design stopped on net u_resolve_collector/_00553_, routed again (attempt 43)
+
+24 of the 27 nets are driven from a scan flop's QN pin. Since every flop
+of the design drives from QN (SDFHx1 has no Q), the pin alone does not
+explain it, and the cause inside the tree builder was not found. A retry
+per net costs a whole pass of ``repair_design``, so this wrapper cannot
+finish on the top. The next attempt must find the failing nets in one
+pass, or repair on placement wires with the drift given as clock latency.

@@ -54,8 +54,18 @@ set north_y   [expr {$row_top + round(($::env(TOP_CLOCK_TAP_OFFSET_UM) + 1.0) * 
 # fixed, so that neither the tree builder nor detailed placement moves them.
 # Left PLACED, every column root ended up in the north band, over 100 um
 # from its tap, and the columns' latency rose by up to 130 ps. A cell goes
-# one row lower where an earlier trunk cell already stands.
+# one row lower where an earlier trunk cell or a fixed cell already stands.
+# Taps were left out of that list in run T24, and two trunk cells then
+# overlapped tap cells, which stopped the routing stage's placement check
+# (DPL-0033).
 set ::trunk_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED} && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::trunk_boxes [list [$box xMin] [$box yMin] [$box xMax]]
+  }
+}
+
 proc place_trunk_cell {inst x y} {
   set block  [ord::get_db_block]
   set master [$inst getMaster]
