@@ -59,5 +59,6 @@ S12  slice  GDS, sign-off       +6.1      0.00      +6.1       0         0     1
 U3   slice  GDS, unorm ECO      +4.60     0.00      +7.31      0         pass  11,310     top_route_6
 T24  top    placement           -8.87     -0.05     -18.1      n/a       n/a   149,212    top_route_6
 T24  top    clock tree          -493.5    -413.9    -587.5     n/a       n/a   149,212    top_route_6
+T24  top    global route, stop  -226.4    -339.5    -94.0      1,238     n/a   149,212    top_route_6
 ===  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 

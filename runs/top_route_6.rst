@@ -145,3 +145,42 @@ explain it, and the cause inside the tree builder was not found. A retry
 per net costs a whole pass of ``repair_design``, so this wrapper cannot
 finish on the top. The next attempt must find the failing nets in one
 pass, or repair on placement wires with the drift given as clock latency.
+
+4.3  Measurement on global routes without repair
+------------------------------------------------
+
+To see where T24 stands on the routes, its tree database was routed once
+more in a scratch folder with the stage's repair and antenna repair off
+(``SKIP_INCREMENTAL_REPAIR=1``, ``SKIP_ANTENNA_REPAIR=1``). With antenna
+repair on, that stage had first stopped on its placement check::
+
+    clk_column_root_5_north (BUFx12f_ASAP7_75t_R) overlaps TAP_TAPCELL_ROW_494_2156 (TAPCELL_ASAP7_75t_R)
+    clk_tap_5 (BUFx12f_ASAP7_75t_R) overlaps TAP_TAPCELL_ROW_78_1832 (TAPCELL_ASAP7_75t_R)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The trunk cells were placed clear of each other but not of the tap cells.
+``clock_roots.tcl`` now keeps them clear of every fixed cell; on T24's
+placement the two overlaps are gone (checked with the script alone, not
+with a new tree stage). On the routes, without repair::
+
+    Band clock skew, after global route (ps)
+    corner slice_pin insertion      band band_skew worst_group      aclk aclk_skew
+    slow       571.7     245.2     787.9     -29.0      -116.5     747.3     -40.5
+    fast       357.7     146.7     490.5     -13.9       -66.0     441.4     -49.1
+
+The worst group is 116.5 ps early at SS, so the drift correction did not
+hold on this route, which CUGR made afresh with the new stages in. The
+worst setup paths end at scan enable pins (-226.4 ps, ``u_port3``
+subpass data), which the flow leaves free and sign-off holds in func
+mode, and worst hold is -94.0 ps in the AXI registers. TNS read
+-339.5 ns. No repaired figure exists for T24.
+
+5  What stays open
+==================
+
+T24 is not routed. Three causes stand in its way, each with its fix
+written or named: the repair on CUGR routes that stops on nets it cannot
+follow (section 4.2), the eastern trunk on M4 (section 4.1, not fixed),
+and the trunk cells on tap cells (section 4.3, fixed in the script, not
+yet run through a tree stage). Every top item stays in
+``signoff/pending`` with its T19 figure.
