@@ -145,6 +145,8 @@ top-place: $(TOP_RESULTS)/3_place.odb
 # Clock tree
 # ----------------------------------------------------------------------------
 
+TOP_CTS_INPUTS += flow/tbu_top/clock_balance.tcl
+
 $(TOP_STAMPS)/cts.sha256: $(TOP_RESULTS)/3_place.odb FORCE
 	$(call top_stamp,$(TOP_CTS_INPUTS),Routing)
 
@@ -157,7 +159,8 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 # Routing
 # ----------------------------------------------------------------------------
 
-TOP_GRT_INPUTS += flow/tbu_top/pre_global_route.tcl
+TOP_GRT_INPUTS += flow/tbu_top/pre_global_route.tcl \
+                  flow/tbu_top/clock_balance.tcl
 
 $(TOP_STAMPS)/grt.sha256: $(TOP_RESULTS)/4_cts.odb FORCE
 	$(call top_stamp,$(TOP_GRT_INPUTS),Finishing)

@@ -182,16 +182,20 @@ trunk_branch $root_net $root_x $taps
 # Taps: slice clock pin and column root
 # ----------------------------------------------------------------------------
 
-# The column roots are the points where the delay stages for the slice's
-# insertion delay go in after the tree is built. The south root stands under
-# the tap and the north root just above the slice row, so that each group's
-# tree starts inside its own band.
+# Each tap drives three feed buffers that no later step changes: one for
+# the slice clock pin and one in front of each column root. The south feed
+# and root stand under the tap, and the north ones just above the slice
+# row, so that each group's tree starts inside its own band. The delay
+# stages go in between a feed and what it drives, so adding or removing a
+# stage on global routes reroutes only a short net beside the feed, never
+# the tap net that crosses the slice row.
 foreach tap $taps {
   lassign $tap index x
   set tap_net [$block findNet clk_tap_${index}_net]
   set slice_pin [[$block findInst u_slice$index] findITerm clk]
+  set slice_net [trunk_buffer clk_slice_feed_$index $tap_net $x $::tap_y]
   $slice_pin disconnect
-  $slice_pin connect $tap_net
+  $slice_pin connect $slice_net
 
   foreach side {south north} root_y [list [expr {$::tap_y - [$::trunk_master getHeight]}] $north_y] {
     set group ${index}_$side
@@ -199,7 +203,8 @@ foreach tap $taps {
       dict set band_sinks $group {}
       continue
     }
-    set column_net [trunk_buffer clk_column_root_$group $tap_net $x $root_y clk_column_$group]
+    set feed_net   [trunk_buffer clk_column_feed_$group $tap_net $x $root_y]
+    set column_net [trunk_buffer clk_column_root_$group $feed_net $x $root_y clk_column_$group]
     foreach iterm [dict get $band_sinks $group] {
       $iterm disconnect
       $iterm connect $column_net

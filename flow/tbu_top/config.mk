@@ -140,11 +140,13 @@ export TOP_CLOCK_TRUNK_SEGMENT_UM  = 120
 export TOP_CLOCK_DELAY_CELL        = BUFx2_ASAP7_75t_SL
 export TOP_CLOCK_DELAY_STAGES_MAX  = 64
 
-# The stages are set again on global routes made in the tree stage. The
-# flow clears the routing layer variables there, so the ranges travel under
-# names of their own.
+# The flow clears the routing layer variables after the floorplan, so the
+# ranges travel under names of their own. Clock nets start at M5, so that
+# their only horizontal layer is M6. In run T24 CUGR put the eastern trunk
+# spans on M4 and the western ones on M6 and M7, and the eastern groups
+# came about 55 ps later.
 export TOP_SIGNAL_LAYERS           = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
-export TOP_CLOCK_LAYERS            = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export TOP_CLOCK_LAYERS            = M5-$(MAX_ROUTING_LAYER)
 
 # FastRoute never routes over the slices on M7: every net that crosses the
 # row, the clock feeds of the north band among them, went round through a

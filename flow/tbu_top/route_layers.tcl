@@ -41,5 +41,8 @@ if {[info commands ::top_global_route] eq ""} {
     }
     ::top_global_route -end_incremental
     utl::info FLW 971 "$count nets with uncovered pins routed again after CUGR"
+    if {[info commands ::top_after_full_route] ne ""} {
+      ::top_after_full_route
+    }
   }
 }
