@@ -59,7 +59,7 @@ $(TOP_UNORM_RESULTS)/6_final.gds: $(TOP_UNORM_START)/6_final.gds $(UNORM_ABSTRAC
 	grep -E '^ *(PIN|RECT|LAYER|SIZE|ORIGIN) ' $(TOP_ABSTRACT)/tbu_slice.lef > $(UNORM_ABSTRACT)/frozen_pins.txt
 	grep -E '^ *(PIN|RECT|LAYER|SIZE|ORIGIN) ' $(UNORM_ABSTRACT)/tbu_slice.lef > $(UNORM_ABSTRACT)/changed_pins.txt
 	cmp $(UNORM_ABSTRACT)/frozen_pins.txt $(UNORM_ABSTRACT)/changed_pins.txt
-	@mkdir -p $(TOP_UNORM_RESULTS)
+	@mkdir -p $(TOP_UNORM_RESULTS) $(TOP_WORK)/logs/asap7/tbu_top/$(TOP_UNORM_VARIANT) $(TOP_WORK)/reports/asap7/tbu_top/$(TOP_UNORM_VARIANT)
 	rm -f $(TOP_UNORM_RESULTS)/6_*
 	for suffix in odb def sdc spef v; do \
 	  cp $(TOP_UNORM_START)/6_final.$$suffix $(TOP_UNORM_RESULTS)/6_final.$$suffix; \

@@ -19,6 +19,9 @@ was not signed off. S12, U3 and T24 were built from an empty build folder
 on a new machine. T24's clock tree row is timed on placement wires after
 the second balancing, where every group is early by the drift that it
 gains on the routes, so it overstates the misses (record top_route_6).
+T25 starts from T24's placement. Its clock tree row still times the scan
+enable paths, which the routing stage leaves out since sign-off holds
+``scan_en`` constant (record top_route_7).
 
 ===  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 run  level  stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC   die (um2)  record
@@ -60,5 +63,8 @@ U3   slice  GDS, unorm ECO      +4.60     0.00      +7.31      0         pass  1
 T24  top    placement           -8.87     -0.05     -18.1      n/a       n/a   149,212    top_route_6
 T24  top    clock tree          -493.5    -413.9    -587.5     n/a       n/a   149,212    top_route_6
 T24  top    global route, stop  -226.4    -339.5    -94.0      1,238     n/a   149,212    top_route_6
+T25  top    clock tree          -90.9     -68.87    -80.7      n/a       n/a   149,212    top_route_7
+T25  top    global route        -98.1     -15.67    +5.45      1,228     n/a   149,212    top_route_7
+T25  top    GDS, sign-off       SIGNOFF_WNS  SIGNOFF_TNS  SIGNOFF_HOLD  0         SIGNOFF_DRC  149,212    top_route_7
 ===  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 

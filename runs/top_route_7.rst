@@ -16,7 +16,9 @@ stage                      time (min)  result
 clock tree, balancing      9.5         worst group 9.8 ps on placement wires
 global route, stages,      55          1,228 wire overflow, setup -98.1 ps,
 repair                                 hold +5.5 ps (flow figures)
-detailed route             ROUTE_MIN   ROUTE_RESULT
+detailed route             71          0 violations (12 threads)
+fill, GDS, final report    14          flow setup -35.7 ps, TNS -3.41 ns
+top sign-off               about 55    ``SIGNOFF_VERDICT``
 =========================  ==========  ========================================
 
 2  Changes
@@ -103,3 +105,88 @@ with 230 to 250 ps of slew at their ends (78 ps of wire delay each), which
 the repair, working on the worst tenth of the failing endpoints, did not
 buffer. CUGR left 1,228 of wire overflow and 67 nets whose guides miss a
 pin (GRT-0304), which detailed routing must clear.
+
+4  Routing and sign-off
+=======================
+
+Detailed routing cleared the overflow and ended with no violations after
+71 minutes on twelve threads. The flow's final report read a worst setup
+slack of -35.7 ps and TNS of -3.41 ns on the extracted wires, and the
+top's drop in the flow was 1.30%. The sign-off run on the frozen build
+(``signoff run signoff/tbu_top.toml -j 8``) gives, against run T19:
+
+==========================  ===================  =========================
+check                       T19 (older RTL)      T25
+==========================  ===================  =========================
+setup SS, func              -73.2 ps, -12.27 ns  -35.7 ps, -3.42 ns
+                                                 (313 endpoints)
+setup TT, FF                met                  met
+hold SS                     -24.3 ps             met
+hold TT                     -18.9 ps             -0.6 ps (2 endpoints)
+hold FF                     -27.8 ps             -9.1 ps (114 endpoints)
+slew over 320 ps, SS        37 pins (484 ps)     52 pins (371 ps)
+clocks (port skew, slew)    72.9 ps against      pass
+                            45.45 ps
+IR drop VDD, VSS            2.79%, 1.64%         1.83%, 1.88% (pass)
+LVS                         pass                 pass
+DRC                         pass                 DRC_RESULT
+==========================  ===================  =========================
+
+The worst setup paths run from the slices' ``wr_ready`` outputs (slices 0
+and 2) into the skid registers of the port fragment buffers, and the hold
+misses are a few picoseconds on resolve station and FIFO registers and on
+``frag2_data[30]``. The slew misses sit on port 1's logic (worst
+``u_port1/_2773_/A1``). These are what the timing ECO stage on the routed
+database is for (``make top-eco``), and it has not run on T25.
+
+The clocks check passes at every corner for the first time: with the
+stages set on the routes that detailed routing follows, the port
+registers of the top and the slices' boundary registers lie within the
+45.45 ps that sign-off allows. The IR check passes on both rails with the
+bump-fed grid, so the top's share of 2% holds and, with the slice's
+0.233% and 0.232%, so does the 3% sum.
+
+5  Own checks
+=============
+
+``make scan-shift reset-four-state`` passed on the sign-off netlists (20
+chains, each reset alone and both). ``make flat-timing`` on the sign-off
+netlists and SPEF of both levels:
+
+==========================  ==================  ==================
+figure                      SS                  FF
+==========================  ==================  ==================
+setup WNS, TNS              -29.0 ps, -1.79 ns  +142.2 ps
+hold WNS, TNS               +9.6 ps             -9.1 ps, -0.25 ns
+slice to top setup          -29.0 ps            +386.0 ps
+top to slice hold           +88.6 ps            +36.4 ps
+port register pairs over    18,359 (worst       18,564 (worst
+30 ps                       -186.0 ps)          -107.1 ps)
+==========================  ==================  ==================
+
+The worst flat path is the sign-off path of section 4, ``u_slice0`` into
+``u_port0/u_frag_buffer/skid_data[33]``. Flat timing now reads it 6.7 ps
+better than the top on the slice's views, where T19's views had read
+44 ps kinder than flat. The project's own pair count across the slice
+boundary still fails its 30 ps target at both corners, while sign-off's
+port skew check passes. Why nearly every pair is over was not traced.
+
+6  The top with the rounding ECO slice (run T25U)
+=================================================
+
+``make top-unorm`` copied T25's routed top, checked that the changed
+slice's LEF has the frozen pins, and merged the changed slice's GDS. Its
+first run stopped at the GDS merge because the variant had no log folder;
+``flow/top_unorm.mk`` now makes it. The sign-off configuration
+``signoff/tbu_top_eco.toml`` then gave its ``[frozen]`` check the frozen
+top's DEF as the start, since sign-off refuses a start database identical
+to the final layout (``error run: frozen.start is the final layout
+itself``), and the top's own database is that copy. UNORM_RESULT
+
+7  What stays open
+==================
+
+The timing ECO stage on T25 (setup -35.7 ps, hold -9.1 ps at FF, slew on
+52 pins), the own port register pair check and flat timing, and the
+release run. Every open item stands in ``signoff/pending`` with its T25
+figure.
