@@ -65,6 +65,6 @@ T24  top    clock tree          -493.5    -413.9    -587.5     n/a       n/a   1
 T24  top    global route, stop  -226.4    -339.5    -94.0      1,238     n/a   149,212    top_route_6
 T25  top    clock tree          -90.9     -68.87    -80.7      n/a       n/a   149,212    top_route_7
 T25  top    global route        -98.1     -15.67    +5.45      1,228     n/a   149,212    top_route_7
-T25  top    GDS, sign-off       SIGNOFF_WNS  SIGNOFF_TNS  SIGNOFF_HOLD  0         SIGNOFF_DRC  149,212    top_route_7
+T25  top    GDS, sign-off       -35.7     -3.42     -9.1       0         pass  149,212    top_route_7
 ===  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 

@@ -18,7 +18,7 @@ global route, stages,      55          1,228 wire overflow, setup -98.1 ps,
 repair                                 hold +5.5 ps (flow figures)
 detailed route             71          0 violations (12 threads)
 fill, GDS, final report    14          flow setup -35.7 ps, TNS -3.41 ns
-top sign-off               about 55    ``SIGNOFF_VERDICT``
+top sign-off               83          ``SIGNOFF FAIL``, 25 passed
 =========================  ==========  ========================================
 
 2  Changes
@@ -113,7 +113,16 @@ Detailed routing cleared the overflow and ended with no violations after
 71 minutes on twelve threads. The flow's final report read a worst setup
 slack of -35.7 ps and TNS of -3.41 ns on the extracted wires, and the
 top's drop in the flow was 1.30%. The sign-off run on the frozen build
-(``signoff run signoff/tbu_top.toml -j 8``) gives, against run T19:
+(``signoff run signoff/tbu_top.toml -j 8``) ends::
+
+    figures: bench_quad_writes_per_cycle=4 bench_subpass_latency_cycles=6 bench_resolve_cycles=256 synth_cells=32660 die_area_um2=1.4921e+05 core_area_um2=1.469e+05 cell_area_um2=5988 wire_length_um=7.3543e+05 power_mw=254.02 period_ns=0.909 setup_slack_ns=-0.035693 hold_slack_ns=-0.009115 timed_endpoints=35087 exceptions=8 excepted_endpoints=5652 max_delays_ns=12.727
+    SIGNOFF FAIL tbu_top (not signed off): 25 passed; failed: ir, clocks, record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The ir and clocks checks passed every item and failed only on their
+pending rows from T19 (``nothing fails under the pending row
+tbu_top:clocks: remove the row``), which are now removed. The record
+check fails because the figures differ from T19's row in
+``runs/signoff.csv``, which only a release run writes. Against run T19:
 
 ==========================  ===================  =========================
 check                       T19 (older RTL)      T25
@@ -129,7 +138,7 @@ clocks (port skew, slew)    72.9 ps against      pass
                             45.45 ps
 IR drop VDD, VSS            2.79%, 1.64%         1.83%, 1.88% (pass)
 LVS                         pass                 pass
-DRC                         pass                 DRC_RESULT
+DRC                         pass                 pass (313 windows)
 ==========================  ===================  =========================
 
 The worst setup paths run from the slices' ``wr_ready`` outputs (slices 0
@@ -150,7 +159,10 @@ bump-fed grid, so the top's share of 2% holds and, with the slice's
 =============
 
 ``make scan-shift reset-four-state`` passed on the sign-off netlists (20
-chains, each reset alone and both). ``make flat-timing`` on the sign-off
+chains, each reset alone and both). ``make design-figures`` passed on T25
+with its sign-off report: 1.7% SLVT among the top's 44,034 cells, and IR
+drop of 1.833% (VDD) and 1.881% (VSS) at the top, 2.066% and 2.114% summed
+with the slice, against 2% and 3%. ``make flat-timing`` on the sign-off
 netlists and SPEF of both levels:
 
 ==========================  ==================  ==================

@@ -21,18 +21,18 @@ scripted ECO on the frozen routed slice that keeps 99.65% of its cells in
 place (runs U2 and U3), and its own sign-off passes every check but the
 record that a release run writes. The top with the changed slice (`make
 top-unorm`, `signoff/tbu_top_eco.toml`) has not been built, since no routed
-top of the present RTL exists. The last routed top (run T19, older RTL)
-gives `SIGNOFF OPEN` (26 passed): setup at SS from the slices' resolve data
-into the collector, hold at the ports, slew on 37 pins, the top's VDD drop
-and port register skew stay open, and flat timing fails on the same paths.
-Run T24 built the present RTL (resolve stations fenced under the slices,
-CUGR routes, the bump-fed grid, the measured slice views) through the clock
-tree. Its routing stage first stopped in repair on nets that it could not
-follow (record top_route_6), and the eastern half of its clock trunk was
-routed on M4, which raised every group's clock target by about 55 ps.
+top of the present RTL exists. The top of the present RTL is routed as run T25, with the clock delay
+stages set again on the routing stage's own global routes and clock nets
+held to M5 to M7 (record top_route_7). Its sign-off gives `SIGNOFF FAIL` (25 passed), where the clocks and IR checks fail only because their pending rows from T19 still stood: the clocks
+check (port skew) and the IR drop now pass, and setup at SS (-35.7 ps, slice
+write-ready outputs into the port fragment buffers), hold at TT and FF
+(-0.6 and -9.1 ps) and slew on 52 pins stay open, since the timing ECO stage
+has not run on T25. Flat timing misses SS setup by 29.0 ps and FF hold by
+9.1 ps. The top with the changed slice (run T25U) gives UNORM_VERDICT, with
+setup at SS 12.6 ps worse than the frozen build and the same other misses.
 `signoff/pending` lists every open item with its figure.
 
-![Top, routed, run T19](runs/tbu_top_routed.png)
+![Top, routed, run T25](runs/tbu_top_routed.png)
 
 ## Targets and results
 
@@ -44,9 +44,9 @@ view with a 10% derate, so those figures are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 909 ps, setup and hold at SS and FF, both modes | func setup +6.1 ps SS, +89.8 ps TT, +134.0 ps FF; hold +24.5 ps SS, +6.1 ps FF; shift setup +9.10 ns SS | S10 sign-off (`SIGNOFF PASS`) |
-| core clock, top | 909 ps at each level and flat | routed sign-off: func setup -73.2 ps SS (TNS -12.27 ns), +61.6 ps TT, +107.3 ps FF; hold -24.3 ps SS, -18.9 ps TT, -27.8 ps FF | T19 sign-off (C4) |
-| slew, load, fanout | within the cell limits (slew 320 ps) | slice pass; top 37 pins over at SS (worst 484 ps), 21 at TT, 63 at FF; load pass | S10, T19 sign-off |
-| flat timing | 909 ps across both levels | SS setup -117.3 ps, hold -24.3 ps; FF setup +97.8 ps, hold -27.8 ps (flat check with slice registers out of the budgets' mean arrival) | T19 routed, record top_route_5 |
+| core clock, top | 909 ps at each level and flat | routed sign-off: func setup -35.7 ps SS (TNS -3.42 ns), met at TT and FF; hold met at SS, -0.6 ps TT, -9.1 ps FF | T25 sign-off |
+| slew, load, fanout | within the cell limits (slew 320 ps) | slice pass; top 52 pins over at SS (worst 371 ps), 42 at TT, 46 at FF; load pass | S10, T25 sign-off |
+| flat timing | 909 ps across both levels | SS setup -29.0 ps (TNS -1.79 ns), hold +9.6 ps; FF setup +142.2 ps, hold -9.1 ps | T25 routed with the S12 slice, `make flat-timing` |
 | write throughput | 4 quad-attachment writes a cycle | 4.000 (both workload shapes) | bench `+test=workload`, `+test=workload_lighting` |
 | subpass read latency | at most 8 cycles | 6 cycles | bench `+test=subpass` |
 | resolve of one tile | 256 cycles | 256 cycles | bench `+test=resolve` |
@@ -56,19 +56,19 @@ view with a 10% derate, so those figures are estimates.
 | slice utilization | 52% | 51.95% binding (scan netlist plus SRAMs), 53.5% routed | S8, S9 sign-off |
 | slice outline | aspect ratio at most 1.5 | 107.136 x 105.570 um (11,310 um2), 1.02, frozen | S8 |
 | slice size | about 22,000 cells | 23,812 placed cells, 2,217 flops, 8 SRAMs | S9 |
-| top size | about 17,000 cells (estimate corrected to 35,000) | 32,900 synthesized, 42,634 routed cells with clock tree and repair buffers (T19); 32,660 synthesized with the resolve stations and the short collector loop | T19, `make top-synth` |
+| top size | about 17,000 cells (estimate corrected to 35,000) | 32,660 synthesized, 44,034 routed cells with clock tree and repair buffers | T25 |
 | channels between slices | at most 12 um | 6.048 um, die 910.44 x 163.89 um | T7 |
 | reserved M6 tracks | every third track free in the slice | 0 of 699 slice M6 shapes on the 550 reserved tracks | S9 |
-| SLVT share | at most 35% of cells | slice 0%, top 3.2% routed, whole design 0.6% | C4 |
-| routing, top | no overflow, no violations | 0 overflow (13.58% of resources), 0 violations after detailed routing | T19 |
+| SLVT share | at most 35% of cells | slice 0%, top 1.7% routed, whole design 0.3% | T25, `make design-figures` |
+| routing, top | no overflow, no violations | CUGR left 1,228 of wire overflow; 0 violations after detailed routing | T25 |
 | slice clock | SRAM clock pins balanced with their flops | -25.0 to +28.7 ps at SS, skew 19.3 ps, insertion 245.2 ps SS, 146.7 ps FF | S9 |
-| port register skew | top and slice registers within 30 ps | 16,957 pairs over 30 ps at SS (worst 270.5 ps), 18,814 at FF; sign-off port skew 72.9 ps against 45.45 ps | T19 routed |
-| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.233% VDD, 0.232% VSS; top VDD 2.79%, VSS 1.64% routed; bump-fed grid 1.83% and 1.88% on T19 regridded | S11, T19 sign-off, record top_route_5 |
-| DRC, LVS | clean | slice DRC 0, LVS pass; top 0 router violations, sign-off DRC and LVS pass (deck on 313 of 1,564 windows) | S10, T19 sign-off |
+| port register skew | top and slice registers within 30 ps | sign-off clocks check passes (port skew within 45.45 ps at every corner); own pair check 18,359 pairs over 30 ps at SS (worst 186.0 ps), 18,564 at FF | T25 sign-off, `make flat-timing` |
+| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.233% VDD, 0.232% VSS; top 1.83% VDD, 1.88% VSS (pass), 2.06% and 2.11% summed | S11, T25 sign-off |
+| DRC, LVS | clean | slice DRC 0, LVS pass; top 0 router violations, sign-off LVS pass, DRC pass (deck on 313 windows) | S10, T25 sign-off |
 | coverage | 90% of lines and branches | top 99.84% and 99.65%, slice 99.64% and 99.28% | `make bench` in CI |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, the bypass of `u_south_reset_sync` caught by `+test=reset_core`; slice 27 of 30 and 16 of 20 with its own testbench, 26 and 15 by the top's alone (survivors listed in the specification, section 12.1) | `make bench` in CI |
-| scan shift | every chain | 20 chains pass on the signed-off slice with the routed top | `make checks` in C4 (T19) |
-| four-state reset | no control output unknown after each reset | pass for each reset alone and both, on the signed-off slice with the routed top | `make checks` in C4 (T19) |
+| scan shift | every chain | 20 chains pass on the signed-off slice with the routed top | `make scan-shift` on T25 |
+| four-state reset | no control output unknown after each reset | pass for each reset alone and both, on the signed-off slice with the routed top | `make reset-four-state` on T25 |
 
 ## Using the repository
 
