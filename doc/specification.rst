@@ -716,15 +716,19 @@ by that measured insertion delay, so that the match holds at every corner.
 The trunk is a binary tree of ``BUFx12f`` cells along the south side of the
 slice row, with repeaters at most 120 um apart, so that every branch sees the
 same wire and the same cells. It ends in one tap 3 um under each slice clock
-pin. The tap drives the slice clock pin and the roots of its column, which
-is the set of band registers whose centre lies nearer that slice's clock pin
-than any other. Each column has a south root under the tap and a north root
-just above the slice row, one for the registers on each side of the row. The
-tree builder builds only these column trees and the ``aclk`` tree. Because a
-slice and its column share every buffer down to the tap, the 5% OCV derate
-acts only on the column tree and on the slice's own insertion delay. The trunk
-cells are fixed on row sites, since the tree builder and detailed placement
-otherwise move the column roots away from their taps.
+pin. The tap drives three feed buffers, one for the slice clock pin and one
+for each root of its column, which is the set of band registers whose centre
+lies nearer that slice's clock pin than any other. Each column has a south
+root under the tap and a north root just above the slice row, one for the
+registers on each side of the row, each behind its own feed. No later step
+changes the tap nets, so the feed of a north root keeps the route that
+crosses the slice row. The tree builder builds only the column trees and the
+``aclk`` tree. Because a slice and its column share every buffer down to the
+tap, the 5% OCV derate acts only on what lies below the tap. The trunk and
+feed cells are fixed on row sites, since the tree builder and detailed
+placement otherwise move the column roots away from their taps. Clock nets
+route on M5 to M7, so that their only horizontal layer is M6 and the trunk's
+delay does not depend on the router's choice of layer.
 
 A single tree for both sides of a column puts its branch points over the
 slice, where no cell can stand, and its clock nets must then cross the slice
@@ -733,34 +737,34 @@ routing takes them round the row. In run T14 this gave a column tree 130 ps of
 spread after the tree was built and over 400 ps after global routing.
 
 After the trees are built, every column group's band registers and every
-slice's boundary registers are brought to one common latency, the latest among them
-at each corner. SLVT ``BUFx2`` delay stages go in front of a column root or
-a slice clock pin, each measured at SS and FF, until the worse of the two
-corners stops improving. The ``aclk`` root gets stages in the same
-way up to the mean latency of the band registers. A delay stage changes 1.9
-times from SS to FF and the slice's insertion delay 1.67 times, so an exact
-match at both corners is not possible, and the stages split the error.
+slice's boundary registers are brought to one common latency, the latest among
+them at each corner. SLVT ``BUFx2`` delay stages go between a feed and its
+column root or slice clock pin, each measured at SS and FF, until the worse of
+the two corners stops improving. The ``aclk`` root gets stages in the same way
+up to the mean latency of the band registers. A delay stage changes 1.9 times
+from SS to FF and the slice's insertion delay 1.67 times, so an exact match at
+both corners is not possible, and the stages split the error. Every chain
+takes its stages in the same round, with one wire estimate a round.
 
-The stages are set twice, both times on placement wires. After the first
-pass the tree is legalized and globally routed, and each group's latency on
-the global routes is compared with its latency on placement wires. The second
-pass balances each group to the common target less that drift, leaving a
-group alone when it is within 5 ps, and the whole design is then routed
-globally again. Balancing stage by stage on the global routes themselves took
-1.5 hours in run T18, one incremental route a stage.
+The stages are set twice. The tree stage sets them on placement wires. The
+routing stage sets them again on its own global routes, right after the full
+route and before any repair, leaving a group alone when it is within 5 ps.
+Since the stages hang below the feeds, each edit reroutes only a short net
+beside a feed, and detailed routing then follows the routes that the stages
+were set on. In run T25 the worst group read 20.6 ps from its slice on those
+routes before the second setting and the routed sign-off's clocks check
+passed at every corner (record top_route_7).
 
 A north root's feed from its tap must cross the slice row. FastRoute, the
 flow's stock global router, never routes over a slice on M7 and took every
 such feed round the slice through a channel (M7 demand 96 of 1,055,953 in
-run T19), which made the north groups drift by 64 to 156 ps at SS and called
-for 14 to 20 delay stages a group (record top_route_4). The top's global
-routes are therefore made by CUGR, which takes the feed straight across the
-slice on M7. On the same placement the north groups then drifted by -1 to
-37 ps at SS (trial T21, record top_route_5). CUGR leaves a few congested
+run T19), which made the north groups drift by 64 to 156 ps at SS (record
+top_route_4). The top's full global routes are therefore made by CUGR, which
+takes the feed straight across the slice on M7. CUGR leaves a few congested
 nets with guides that miss a pin, which the incremental router (FastRoute)
 cannot restore, so every full route is followed by an incremental pass that
 routes those nets again. The incremental router would also take a clock net
-round the slices again, so every clock cell is fixed once the tree is built
+round the slices again, so every clock cell is fixed once its stages are set
 and no later legalization moves it.
 
 The routed slice of run S9 measures these insertion delays from its clock
