@@ -21,7 +21,8 @@ the second balancing, where every group is early by the drift that it
 gains on the routes, so it overstates the misses (record top_route_6).
 T25 starts from T24's placement. Its clock tree row still times the scan
 enable paths, which the routing stage leaves out since sign-off holds
-``scan_en`` constant (record top_route_7).
+``scan_en`` constant. T25U is T25 with the rounding ECO slice of U3 (record
+top_route_7).
 
 ===  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 run  level  stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC   die (um2)  record
@@ -66,5 +67,6 @@ T24  top    global route, stop  -226.4    -339.5    -94.0      1,238     n/a   1
 T25  top    clock tree          -90.9     -68.87    -80.7      n/a       n/a   149,212    top_route_7
 T25  top    global route        -98.1     -15.67    +5.45      1,228     n/a   149,212    top_route_7
 T25  top    GDS, sign-off       -35.7     -3.42     -9.1       0         pass  149,212    top_route_7
+T25U top    unorm, sign-off     -48.3     -8.57     -9.1       0         pass  149,212    top_route_7
 ===  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 

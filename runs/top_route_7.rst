@@ -193,7 +193,29 @@ first run stopped at the GDS merge because the variant had no log folder;
 ``signoff/tbu_top_eco.toml`` then gave its ``[frozen]`` check the frozen
 top's DEF as the start, since sign-off refuses a start database identical
 to the final layout (``error run: frozen.start is the final layout
-itself``), and the top's own database is that copy. UNORM_RESULT
+itself``), and the top's own database is that copy.
+
+The sign-off of T25U (``signoff run signoff/tbu_top_eco.toml -j 6 --out
+build/signoff/tbu_top-unorm``) passed frozen (7 of 7: ports, netlist,
+clock tree, placement, pins, pin order and outline unchanged), clocks, IR,
+LVS and every function check. Setup at SS is 12.6 ps worse than in the
+frozen build, through the changed slice's view of ``wr_ready``::
+
+    fail setup/func/SS: -0.048292 ns (at least 0), u_slice0/wr_ready to u_port0/u_frag_buffer/skid_data[33]$_DFFE_PP_/D; 525 of 16178 endpoints miss, by 8.569 ns in all
+
+Hold (-9.1 ps at FF) and slew (52 pins) are those of the frozen build,
+whose layout it is. DRC passed on 313 windows. The run ended::
+
+    SIGNOFF FAIL tbu_top-unorm (not signed off): 27 passed; failed: slack, electrical, record; open: levels; not applicable: antenna, rebuilt, faults
+
+Slack and electrical failed since their pending rows for this variant did
+not exist yet (they are now listed), the record has no row for the
+variant, and levels stays open because the changed slice's own sign-off
+(U3) is open on its record. Its own checks on the ECO netlists
+(``CHECK_RUN=unorm``): scan shift through 20 chains and the four-state
+reset pass; flat timing reads SS setup -41.6 ps (TNS -5.63 ns, the same
+slice 0 path) and FF hold -9.1 ps, and the own port register pair check
+fails as in the frozen build.
 
 7  What stays open
 ==================

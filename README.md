@@ -28,7 +28,7 @@ check (port skew) and the IR drop now pass, and setup at SS (-35.7 ps, slice
 write-ready outputs into the port fragment buffers), hold at TT and FF
 (-0.6 and -9.1 ps) and slew on 52 pins stay open, since the timing ECO stage
 has not run on T25. Flat timing misses SS setup by 29.0 ps and FF hold by
-9.1 ps. The top with the changed slice (run T25U) gives UNORM_VERDICT, with
+9.1 ps. The top with the changed slice (run T25U) gives `SIGNOFF FAIL` (27 passed, frozen, clocks, IR, DRC and LVS among them), with
 setup at SS 12.6 ps worse than the frozen build and the same other misses.
 `signoff/pending` lists every open item with its figure.
 
