@@ -19,18 +19,21 @@ which rebuilt it from an empty build folder on a new machine with the same
 figures). The late change (FP16 to unorm rounding to nearest even) is a
 scripted ECO on the frozen routed slice that keeps 99.65% of its cells in
 place (runs U2 and U3), and its own sign-off passes every check but the
-record that a release run writes. The top with the changed slice (`make
-top-unorm`, `signoff/tbu_top_eco.toml`) has not been built, since no routed
-top of the present RTL exists. The top of the present RTL is routed as run T25, with the clock delay
+record that a release run writes.
+
+The top of the present RTL is routed as run T25, with the clock delay
 stages set again on the routing stage's own global routes and clock nets
-held to M5 to M7 (record top_route_7). Its sign-off gives `SIGNOFF FAIL` (25 passed), where the clocks and IR checks fail only because their pending rows from T19 still stood: the clocks
-check (port skew) and the IR drop now pass, and setup at SS (-35.7 ps, slice
-write-ready outputs into the port fragment buffers), hold at TT and FF
-(-0.6 and -9.1 ps) and slew on 52 pins stay open, since the timing ECO stage
-has not run on T25. Flat timing misses SS setup by 29.0 ps and FF hold by
-9.1 ps. The top with the changed slice (run T25U) gives `SIGNOFF FAIL` (27 passed, frozen, clocks, IR, DRC and LVS among them), with
-setup at SS 12.6 ps worse than the frozen build and the same other misses.
-`signoff/pending` lists every open item with its figure.
+held to M5 to M7 (record top_route_7). Its sign-off gives `SIGNOFF FAIL`
+(25 passed). The clocks check (port skew) and the IR drop now pass, and
+failed only on their old pending rows, which are removed. Setup at SS
+(-35.7 ps, slice write-ready outputs into the port fragment buffers), hold
+at TT and FF (-0.6 and -9.1 ps) and slew on 52 pins stay open, since the
+timing ECO stage has not run on T25. Flat timing misses SS setup by
+29.0 ps and FF hold by 9.1 ps. The top with the changed slice (`make
+top-unorm`, `signoff/tbu_top_eco.toml`, run T25U) gives `SIGNOFF FAIL`
+(27 passed, frozen, clocks, IR, DRC and LVS among them), with setup at SS
+12.6 ps worse than the frozen build and the same other misses. No release
+run has been made. `signoff/pending` lists every open item with its figure.
 
 ![Top, routed, run T25](runs/tbu_top_routed.png)
 
