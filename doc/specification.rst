@@ -295,9 +295,17 @@ same words of one quad is therefore accepted at one beat a cycle, and a
 partial write that misses followed by three full writes to one slice takes
 five cycles.
 
+An SRAM's chip enable is high only in a cycle in which the SRAM is written,
+or read for a merge, a subpass read or a resolve read of its own buffer. A
+subpass read enables the four SRAMs of its buffer once, a resolve read the two
+that hold its pixels, and a write one SRAM for each word that it writes. A
+partial write that misses the kept word also reads its word in S3, and the
+read repeats in every cycle in which another bank holds the beat. The SRAM's
+clock gate takes the chip enable as its enable, so outside a reset an SRAM is
+clocked only in a cycle in which its chip enable is high.
+
 An SRAM's chip enable is low throughout a core reset, so a write caught in W
-at the reset is dropped. The SRAM's clock gate takes the chip enable as its
-enable, forced on during reset.
+at the reset is dropped. Its clock gate is forced on during reset.
 
 The merge loop runs from the SRAM's registered read data through the mask
 merge and the forwarding mux to the write pins of the same SRAM, in one cycle.
@@ -663,6 +671,9 @@ resolve collector      credit returned in the handshake cycle, arrival          
                        register of ``res_data_valid`` removed, one-hot FIFO       the 34,000 that the top's limits plan (``make
                        slots split by slice group, 7 credits and a 6-entry        top-synth``), 32,668 after the change
                        FIFO (section 3.4)
+core port pin buffer   the skid entry takes each accepted beat while it is        setup at SS on ``u_slice0/wr_ready`` into
+                       empty, so its load enable no longer depends on the         ``u_port0/u_frag_buffer/skid_data`` in the routed top's
+                       head's pop                                                 sign-off, run T25, -35.7 ps on 313 endpoints
 =====================  =========================================================  ==========================================================
 
 Above about 5,770 um2 of cells the height would reach its limit and the pair channels
@@ -806,9 +817,13 @@ hold slack at FF is +6.1 ps in sign-off.
 
 The slice's input registers (the write input register and skid entry, the
 read and resolve request registers and the format settings) run on the free
-clock. Everything after them is behind the root gate. Its enable is
-registered, so it looks one cycle ahead, and it is set by the command valids
-and by every gated stage that holds data.
+clock. Everything after them is behind the root gate, the SRAM gates
+included. Its enable is registered, so it looks one cycle ahead, and it is set
+by the command valids and by every gated stage that holds data. The gate is
+closed while the slice is idle. The edge at which the last of ``rsp_valid``,
+``retire_valid`` and ``res_data_valid`` falls is the last edge that it passes,
+and it opens again for the edge after the one at which ``wr_valid``,
+``rd_valid`` or ``res_valid`` is next high.
 
 8  Power grid and IR drop
 =========================
@@ -875,6 +890,10 @@ settings in  ``format0[11:0]``, ``format1[11:0]``, attachment k at ``[3k+2:3k]``
 other        ``clk``, ``rst_n`` (synchronous, from the slice's station), ``scan_en``,
              ``scan_in[1:0]``, ``scan_out[1:0]``
 ===========  =======================================================================================
+
+``retire_entry`` holds its value between ``retire_valid`` pulses. It changes
+only at the edge that raises ``retire_valid``, or at the first edge at which
+the slice is in reset, where a write in W can load its entry without a pulse.
 
 The budgets count from the mean clock arrival at the slice's boundary
 registers. They are:

@@ -56,7 +56,10 @@ module tbu_pin_buffer #(
     end else if (head_load & accept) begin
       head_data <= in_data;
     end
-    if (accept & !head_load) begin
+    // The skid entry takes every accepted beat while it is empty, so its
+    // load enable never waits for the head's pop, which the slices' ready
+    // outputs decide late in the cycle.
+    if (accept & !skid_valid) begin
       skid_data <= in_data;
     end
   end
