@@ -800,6 +800,11 @@ crossing  ``aclk`` registers and the ``clk`` registers they exchange      within
           data with
 ========  ==============================================================  ==========================
 
+The targets are spreads of clock arrival at nominal delay, the figure that
+the port budgets of section 10 add to wire and logic delay. The 5% OCV acts
+on the unshared part of the two clock paths inside every timing check, so it
+is not counted in these figures.
+
 Clock gates are the wrapper ``tbu_clock_gate`` on ``ICGx1_ASAP7_75t_R`` family
 cells, with the test enable on ``scan_en``, at the root of each slice and on
 the clock of each SRAM. The SRAM gate must not add lag, because a late SRAM
@@ -1047,60 +1052,66 @@ figure                      measured  run
 
 A second testbench, ``tbu_slice_tb``, drives one slice at its own pins and
 checks it against the same model. It covers what the top never shows at the
-slice's pins, and it counts in the slice's sign-off only. Its three runs,
-which pass on the RTL, are:
+slice's pins, and it counts in the slice's sign-off only. Its four runs, which
+pass on the RTL from a start of zeros and from a random start, are:
 
-===========  ===============================================================================
-run          contents
-===========  ===============================================================================
-``merges``   partial, full and partial writes to one word in three consecutive cycles, in
-             every bank of both buffers; a full write of one buffer, a partial write of the
-             other and a partial write of the first to one word, back to back (section 3.6);
-             a partial write to the word that the other buffer's partial write left in the
-             kept register
-``resolve``  resolve reads of buffer 0 every other cycle beside writes to buffer 1, then
-             spaced reads, with ``res_data`` checked in its valid cycle and held until the
-             next beat
-``reset``    ``rst_n`` low for 8 to 10 cycles in a write stream, three times, with
-             ``wr_ready`` low from the first edge with ``rst_n`` low until it rises, a beat
-             offered through the reset, and reads of both buffers afterwards
-===========  ===============================================================================
+============  ===============================================================================
+run           contents
+============  ===============================================================================
+``merges``    partial, full and partial writes to one word in three consecutive cycles, in
+              every bank of both buffers; a full write of one buffer, a partial write of the
+              other and a partial write of the first to one word, back to back (section 3.6);
+              a partial write to the word that the other buffer's partial write left in the
+              kept register
+``resolve``   resolve reads of buffer 0 every other cycle beside writes to buffer 1, then
+              spaced reads, with ``res_data`` checked in its valid cycle and held until the
+              next beat
+``reset``     ``rst_n`` low for 8 to 10 cycles in a write stream, three times, with
+              ``wr_ready`` low from the first edge with ``rst_n`` low until it rises, a beat
+              offered through the reset, and reads of both buffers afterwards
+``activity``  full writes of both groups, partial writes that miss and hit the kept word in
+              every bank, subpass reads and resolve reads of every attachment, each alone,
+              with its SRAM enables and writes counted against section 3.2 and no gated clock
+              edge in the 16 cycles after its last output valid falls (section 7); then a
+              reset in a stream of full writes
+============  ===============================================================================
 
-The function checks of ``make bench`` catch 27 of the slice's 30 mutants and
-16 of 20 in control with both testbenches, where the top's testbench alone
-catches 26 and 15. The slice's testbench adds ``res_data`` out of step with
-``res_data_valid`` (``+test=resolve``) and ``wr_ready`` high in reset
-(``+test=reset``). At a release only the top's testbench counts, against
-bars of 26 and 14. Slice line and branch coverage stay at 99.6% and 99.3%.
+Every run also checks that ``retire_entry`` changes only as section 10
+allows, and that no SRAM is clocked with its chip enable low outside a reset.
+The SRAM and clock-gate pins are counted by small monitors that the testbench
+binds to the SRAM macro and the clock-gate cell by module name. The mutant
+flow simulates a flattened copy of the RTL without its assertions, and the
+monitors find the same pins there. A run fails unless exactly eight SRAM
+monitors and nine clock-gate monitors are bound.
+
+The function checks of ``make bench`` catch all 30 of the slice's mutants and
+all 20 in control with both testbenches, where the top's testbench alone
+catches 27 and 15. At a release only the top's testbench counts, against bars
+of 26 and 14. Slice line and branch coverage stay at 99.6% and 99.3%. The
+slice's testbench catches these mutants, which the top's testbench misses:
+
+==============================================  ==========================  =========================
+change                                          check that fails            first failing run
+==============================================  ==========================  =========================
+``retire_entry`` loading without                ``retire_entry`` changed    ``+test=reset``
+``retire_valid``                                without ``retire_valid``
+SRAM clock gate held open, by its enable or     SRAM edge with the chip     ``+test=resolve``
+by its reset term                               enable low
+merge read held on for buffer 1 in one bank     SRAM enables of a full      ``+test=activity``
+                                                write
+root clock gate held open (``input_busy``       gated clock edges while     ``+test=activity``
+held high)                                      idle
+resolve read enabled in the other buffer        SRAM enables of a resolve   ``+test=activity``
+                                                read
+SRAM enable held on                             SRAM enables of a full      ``+test=activity``
+                                                write
+``wr_ready`` high in reset                      ``wr_ready`` in reset       ``+test=reset``
+==============================================  ==========================  =========================
+
 The top's mutants are all caught, 30 of 30 and 20 of 20. The mutant that
 holds ``rst_n`` at 0 where ``test_mode`` selects it in ``u_south_reset_sync``
 is caught by the reset with ``test_mode`` high in ``+test=reset_core``, in
 which ``tile_done_ready`` then never rises.
-
-All but one of the slice's survivors change only the enable of an SRAM or a
-clock gate, and no pin of the slice. The mutant flow reads the RTL without
-its assertions, so an assertion on those enables would not catch them either.
-The survivors are:
-
-==============================================  ===============================================
-change                                          effect
-==============================================  ===============================================
-SRAM clock-gate enable held high                the SRAM is clocked while its chip enable is
-                                                low, which reads and writes nothing
-SRAM clock gate not forced on in reset          the SRAM misses clock edges in reset, when its
-                                                chip enable is low anyway
-root clock gate held open (``input_busy``       gated stages are clocked while idle, and each
-held high)                                      holds its value by its own enable
-merge read held on, resolve read enabled in     extra SRAM reads, whose data no stage takes
-the other buffer, SRAM enable held on
-``retire_entry`` loading without                after a core reset drops a write in W,
-``retire_valid``                                ``retire_entry`` shows its entry while
-                                                ``retire_valid`` is low
-==============================================  ===============================================
-
-Section 10 does not state that ``retire_entry`` holds between
-``retire_valid`` pulses, and the top reads it only with ``retire_valid``, so
-no testbench checks it and the last survivor stays.
 
 The project's own scripts add a scan shift simulation through every chain, a
 four-state reset simulation, and the flat timing run across both levels with

@@ -8,6 +8,7 @@ module tbu_slice_tb;
 
   import tbu_ref_pkg::*;
   import tbu_tb_pkg::*;
+  import tbu_slice_probe_pkg::*;
 
   localparam int     ERROR_LIMIT     = 10;
   localparam longint WATCHDOG_CYCLES = 4000;
@@ -15,6 +16,9 @@ module tbu_slice_tb;
   localparam int     READ_LATENCY    = 4;
   localparam int     RESOLVE_LATENCY = 3;
   localparam int     RESET_CYCLES    = 8;
+  localparam int     IDLE_CYCLES     = 16;
+  localparam int     SRAMS           = 8;
+  localparam int     CLOCK_GATES     = 9;
 
   // Attachment 0 RG16F, 1 RGBA8, 2 R11G11B10F, 3 R32F
   localparam bit [31:0] FORMAT_VALUE = 32'h0000_4203;
@@ -100,6 +104,16 @@ module tbu_slice_tb;
     .res_data       (res_data)
   );
 
+  bind fakeram7_256x32 tbu_sram_probe u_probe (
+    .clk   (clk),
+    .ce_in (ce_in),
+    .we_in (we_in)
+  );
+
+  bind ICGx1_ASAP7_75t_R tbu_gate_probe u_probe (
+    .gated_clk (GCLK)
+  );
+
   // ==========================================================================
   // Bench state
   // ==========================================================================
@@ -160,6 +174,11 @@ module tbu_slice_tb;
   int                reads_answered;
   int                resolves_answered;
   int                retires_seen;
+  bit [2:0]          rst_n_history;
+  bit [2:0]          retire_entry_last;
+  int unsigned       idle_edges_seen;
+  int unsigned       enables_before;
+  int unsigned       writes_before;
 
   // ==========================================================================
   // Verdict
@@ -210,7 +229,7 @@ module tbu_slice_tb;
     first_error      = "";
     next_tag         = 1;
     next_entry       = 3'd0;
-    rst_n_previous   = 1'b0;
+    rst_n_previous   = 1'b1;
     reset_seen       = 1'b0;
     outputs_known    = 1'b0;
     reset_first_edge = 0;
@@ -219,6 +238,11 @@ module tbu_slice_tb;
     reads_answered    = 0;
     resolves_answered = 0;
     retires_seen      = 0;
+    rst_n_history     = 3'b000;
+    retire_entry_last = 3'd0;
+    idle_edges_seen   = 0;
+    enables_before    = 0;
+    writes_before     = 0;
 
     clk            = 1'b0;
     rst_n          = 1'b0;
@@ -299,6 +323,25 @@ module tbu_slice_tb;
     end else if (resolve_seen && res_data != resolve_last) begin
       fail($sformatf("res_data changed from %h to %h without res_data_valid", resolve_last, res_data));
       resolve_last = res_data;
+    end
+  endfunction
+
+  // retire_entry may also change at the slice's first reset edge, which
+  // can load a write caught in W. From a random start the gates can pulse
+  // before the first edge, and retire_entry settles by the fourth.
+  function automatic void check_quiet_pins();
+    bit first_reset_edge;
+
+    first_reset_edge = !rst_n_history[1] && rst_n_history[2];
+    if (cycle > 3 && retire_entry != retire_entry_last && !retire_valid && !first_reset_edge)
+      fail($sformatf("retire_entry changed from %0d to %0d without retire_valid", retire_entry_last, retire_entry));
+    retire_entry_last = retire_entry;
+
+    if (cycle == 1)
+      idle_edges_seen = sram_idle_edges;
+    if (sram_idle_edges != idle_edges_seen) begin
+      fail($sformatf("%0d SRAM clock edges with the chip enable low outside a reset", sram_idle_edges - idle_edges_seen));
+      idle_edges_seen = sram_idle_edges;
     end
   endfunction
 
@@ -406,6 +449,7 @@ module tbu_slice_tb;
 
     if (outputs_known)
       check_outputs();
+    check_quiet_pins();
     take_requests();
     if (wr_valid && wr_ready)
       next_entry++;
@@ -414,8 +458,15 @@ module tbu_slice_tb;
     else
       reset_first_edge = 0;
     rst_n_previous = rst_n;
+    rst_n_history  = {rst_n_history[1:0], rst_n};
     outputs_known  = reset_seen;
     drive();
+  end
+
+  // The gates are forced open in every cycle in which the slice's own
+  // reset register is low, which is the cycle after an edge with rst_n low.
+  always @(negedge clk) begin : gate_window
+    reset_window = !rst_n_previous;
   end
 
   // ==========================================================================
@@ -602,16 +653,100 @@ module tbu_slice_tb;
     end
   endtask
 
+  // ==========================================================================
+  // SRAM and clock activity
+  // ==========================================================================
+
+  function automatic void count_from_here();
+    enables_before = sram_enables;
+    writes_before  = sram_writes;
+  endfunction
+
+  // The edge that lowers the last output valid is the last one through the
+  // root gate, so the count starts at the following falling edge.
+  task automatic expect_idle(string what);
+    int unsigned gates;
+
+    gates = gate_edges;
+    repeat (IDLE_CYCLES) @(negedge clk);
+    if (gate_edges != gates)
+      fail($sformatf("%s: %0d gated clock edges in %0d idle cycles", what, gate_edges - gates, IDLE_CYCLES));
+  endtask
+
+  // SRAM enables and writes since count_from_here, then an idle stretch
+  task automatic expect_sram(string what, int unsigned enables, int unsigned writes);
+    wait_quiet(0);
+    if (sram_enables - enables_before != enables || sram_writes - writes_before != writes)
+      fail($sformatf("%s: %0d SRAM enables and %0d writes, expected %0d and %0d", what,
+                     sram_enables - enables_before, sram_writes - writes_before, enables, writes));
+    expect_idle(what);
+  endtask
+
+  // Each request alone, with the SRAMs that the specification names for it.
+  // A stream of full writes then meets a reset, so that a write advances
+  // into W at the edge at which the slice enters reset.
+  task automatic run_activity();
+    fill(2);
+    wait_quiet(0);
+    expect_idle("after the first writes");
+
+    for (int b = 0; b < 2; b++) begin
+      count_from_here();
+      void'(write(1'(b), 6'd4, 0, 1'b0, 16'hFFFF));
+      expect_sram($sformatf("full quad-group write to buffer %0d", b), 4, 4);
+
+      count_from_here();
+      void'(write(1'(b), 6'd5, 2, 1'b1, 16'hFFFF));
+      expect_sram($sformatf("full pixel-group write to buffer %0d", b), 4, 4);
+    end
+
+    for (int b = 0; b < 2; b++)
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        count_from_here();
+        void'(write(1'(b), 6'd1, 0, 1'b0, 16'h0001 << (4 * pixel)));
+        expect_sram($sformatf("partial write missing the kept word in bank %0d of buffer %0d", pixel, b), 2, 1);
+
+        count_from_here();
+        void'(write(1'(b), 6'd1, 0, 1'b0, 16'h0002 << (4 * pixel)));
+        expect_sram($sformatf("partial write to the kept word in bank %0d of buffer %0d", pixel, b), 1, 1);
+      end
+
+    for (int b = 0; b < 2; b++) begin
+      count_from_here();
+      read(1'(b), 6'd1, 0, 1'b0);
+      expect_sram($sformatf("subpass read of buffer %0d", b), 4, 0);
+    end
+
+    for (int b = 0; b < 2; b++)
+      for (int k = 0; k < 4; k++)
+        for (int row = 0; row < 2; row++) begin
+          count_from_here();
+          resolve(1'(b), row, 0, k);
+          expect_sram($sformatf("resolve read of buffer %0d, attachment %0d, row %0d", b, k, row), 2, 0);
+        end
+
+    for (int n = 0; n < 16; n++)
+      void'(write(1'(n % 2), 6'(8 + n % 4), n % 4, 1'b0, 16'hFFFF));
+    repeat (8) @(negedge clk);
+    reset_slice(RESET_CYCLES);
+    wait_quiet(0);
+    expect_idle("after a reset in a write stream");
+  endtask
+
   initial begin : test_sequence
     @(negedge clk);
+    if (sram_probes != SRAMS || gate_probes != CLOCK_GATES)
+      fail($sformatf("%0d SRAM and %0d clock-gate monitors bound, expected %0d and %0d",
+                     sram_probes, gate_probes, SRAMS, CLOCK_GATES));
     reset_slice(RESET_CYCLES);
     repeat (4) @(negedge clk);
 
     case (test_name)
-      "merges":  run_merges();
-      "resolve": run_resolve();
-      "reset":   run_reset();
-      default:   fail({"unknown test ", test_name});
+      "merges":   run_merges();
+      "resolve":  run_resolve();
+      "reset":    run_reset();
+      "activity": run_activity();
+      default:    fail({"unknown test ", test_name});
     endcase
 
     finish_run();
