@@ -14,7 +14,7 @@ SIGNOFF_THREADS = 8
 SIGNOFF_RECORD  =
 
 SLICE_FINAL = build/tbu_slice/results/asap7/tbu_slice/base/6_final
-TOP_FINAL   = build/tbu_top/results/asap7/tbu_top/base/6_final
+TOP_FINAL   = $(TOP_SIGNOFF_RESULTS)/6_final
 
 .PHONY: all ci lock bench early floorplan-check top-floorplan-check pictures model views signoff clean
 
@@ -34,6 +34,7 @@ include flow/top_eco.mk
 include flow/top_unorm.mk
 include model/model.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Checks of every landing
@@ -72,30 +73,10 @@ ci:
 	$(MAKE) --no-print-directory SLICE_VIEWS_FROM=placed lock bench early floorplan-check
 
 # ----------------------------------------------------------------------------
-# Hand-off views of the routed top
+# Hand-off views
 # ----------------------------------------------------------------------------
 
-VIEWS_DIR   = build/views/tbu_top
-
-views: $(TOP_FINAL).gds
-	@mkdir -p $(VIEWS_DIR)/logs
-	for corner in slow typical fast; do \
-	  items=lib; if [ $$corner = slow ]; then items="lib lef"; fi; \
-	  FLOW_HOME=$(FLOW_HOME) VIEWS_CORNER=$$corner VIEWS_ITEMS="$$items" VIEWS_DIR=$(VIEWS_DIR) \
-	  VIEWS_DB=$(TOP_FINAL).odb VIEWS_SPEF=$(TOP_FINAL).spef VIEWS_SLICE_LIBS=$(TOP_ABSTRACT) \
-	  openroad -no_init -threads $(TOP_THREADS) -exit flow/top_views.tcl \
-	    > $(VIEWS_DIR)/logs/$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$$corner.log; exit 1; }; \
-	done
-	for mode in func shift; do \
-	  FLOW_HOME=$(FLOW_HOME) VIEWS_CORNER=slow VIEWS_ITEMS=sdc VIEWS_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) \
-	  VIEWS_DB=$(TOP_FINAL).odb VIEWS_SPEF=$(TOP_FINAL).spef VIEWS_SLICE_LIBS=$(TOP_ABSTRACT) \
-	  openroad -no_init -threads $(TOP_THREADS) -exit flow/top_views.tcl \
-	    > $(VIEWS_DIR)/logs/$$mode.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$$mode.log; exit 1; }; \
-	done
-	cp $(TOP_FINAL).gds $(VIEWS_DIR)/tbu_top.gds
-	cat $(TOP_FINAL).v $(SLICE_FINAL).v > $(VIEWS_DIR)/tbu_top.v
-	cp $(TOP_FINAL).spef $(VIEWS_DIR)/tbu_top.spef
-	cp $(SLICE_FINAL).spef $(VIEWS_DIR)/tbu_slice.spef
+views: slice-handoff slice-unorm-handoff top-handoff top-unorm-handoff
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
@@ -103,9 +84,9 @@ views: $(TOP_FINAL).gds
 
 # Every level to GDS, the sign-off command on each, then the project's own
 # checks, for the frozen build and then for the build with the rounding
-# ECO. The slice's sign-off runs beside the top's build. A failing step
-# does not stop the later ones, and the target fails at the end if any step
-# failed.
+# ECO, and last the hand-off views of both. The slice's sign-off runs beside
+# the top's build. A failing step does not stop the later ones, and the
+# target fails at the end if any step failed.
 SIGNOFF_SLICE_THREADS = 6
 
 signoff:
@@ -114,7 +95,7 @@ signoff:
 	mkdir -p build; \
 	signoff run signoff/tbu_slice.toml -j $(SIGNOFF_SLICE_THREADS) $(SIGNOFF_RECORD) > build/signoff_tbu_slice.log 2>&1 & \
 	slice_run=$$!; \
-	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory $(TOP_FINAL).gds || failed="$$failed top"; \
 	wait $$slice_run || failed="$$failed tbu_slice"; \
 	tail -3 build/signoff_tbu_slice.log; \
 	signoff run signoff/tbu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || failed="$$failed tbu_top"; \
@@ -132,6 +113,7 @@ signoff:
 	  CHECK_TOP_SPEF='build/signoff/tbu_top-unorm/parasitics/$$$$corner.spef' \
 	  CHECK_TOP_DB=$(TOP_UNORM_RESULTS)/6_final.odb CHECK_TOP_REPORT=build/signoff/tbu_top-unorm/report.json \
 	  || failed="$$failed checks-unorm"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

@@ -69,7 +69,7 @@ view with a 10% derate, so those figures are estimates.
 | static IR drop | 3% per rail (1% slice, 2% top) | slice 0.233% VDD, 0.232% VSS; top 1.83% VDD, 1.88% VSS (pass), 2.06% and 2.11% summed | S11, T25 sign-off |
 | DRC, LVS | clean | slice DRC 0, LVS pass; top 0 router violations, sign-off LVS pass, DRC pass (deck on 313 windows) | S10, T25 sign-off |
 | coverage | 90% of lines and branches | top 99.84% and 99.65%, slice 99.64% and 99.28% | `make bench` in CI |
-| mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, the bypass of `u_south_reset_sync` caught by `+test=reset_core`; slice 27 of 30 and 16 of 20 with its own testbench, 26 and 15 by the top's alone (survivors listed in the specification, section 12.1) | `make bench` in CI |
+| mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, the bypass of `u_south_reset_sync` caught by `+test=reset_core`; slice 30 of 30 and 20 of 20 with its own testbench, which counts SRAM enables and gated clock edges, 27 and 15 by the top's alone (specification, section 12.1) | `make bench` in CI |
 | scan shift | every chain | 20 chains pass on the signed-off slice with the routed top | `make scan-shift` on T25 |
 | four-state reset | no control output unknown after each reset | pass for each reset alone and both, on the signed-off slice with the routed top | `make reset-four-state` on T25 |
 
@@ -98,7 +98,7 @@ floorplan check. It took 15 minutes on this machine.
 | `make unmoved-share` | the share of the frozen slice's instances left in place by the ECO |
 | `make top-final` | top synthesis to GDS into `build/tbu_top/` (stages `top-place`, `top-cts`, `top-grt`, `top-route`) |
 | `make top-eco` | the scripted timing ECO on the routed top (slew, hold at three corners, setup), results under `build/tbu_top/results/asap7/tbu_top/eco/` |
-| `make views` | hand-off views of the routed top into `build/views/tbu_top/` |
+| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of slice and top, frozen and with the late change, with the slice budgets and the sign-off, flat timing and IR reports, into `build/views/` (`tbu_slice/`, `tbu_slice_unorm/`, `tbu_top/`, `tbu_top_unorm/`; one set each with `make slice-handoff`, `slice-unorm-handoff`, `top-handoff`, `top-unorm-handoff`) |
 | `make signoff` | every level to GDS, `signoff run` on each, then `make checks`, for the frozen build and then for the build with the rounding ECO (`signoff/tbu_slice_eco.toml`, `signoff/tbu_top_eco.toml`) |
 | `make checks` | the project's own checks: flat timing and port register skew, scan shift, four-state reset, design figures |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` at both levels |
