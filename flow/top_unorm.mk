@@ -11,7 +11,7 @@
 # routed database stands as it is. Only the slice's views, its GDS and the
 # flat netlist change. TOP_UNORM_START names the top build that the change
 # goes into.
-TOP_UNORM_START    ?= $(TOP_RESULTS)
+TOP_UNORM_START    ?= $(TOP_SIGNOFF_RESULTS)
 TOP_UNORM_VARIANT   = unorm
 TOP_UNORM_RESULTS   = $(TOP_WORK)/results/asap7/tbu_top/$(TOP_UNORM_VARIANT)
 UNORM_ABSTRACT      = $(UNORM_ECO_WORK)/abstract

@@ -38,10 +38,14 @@ read_db $::env(VIEWS_DB)
 # ----------------------------------------------------------------------------
 
 # The mode files handed over keep the driving cells and derates, as
-# sign-off reads them, and are written flat by the tool.
+# sign-off reads them, and are written flat by the tool. The port budgets
+# count from the mean arrival at the built tree, so the parasitics are in
+# before the constraints are read.
 if {$items eq "sdc"} {
   set mode $::env(VIEWS_MODE)
   set ::SIGNOFF_MODE $mode
+  set ::clock_tree_built 1
+  read_spef $::env(VIEWS_SPEF)
   read_sdc constraints/tbu_top.sdc
   write_sdc $out_dir/tbu_top.$mode.sdc
   exit

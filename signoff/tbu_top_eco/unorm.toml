@@ -1,7 +1,7 @@
 # The rounding unorm ECO of the slice, in the routed top
 
 [files]
-synth = "$frozen/1_2_yosys.v"
+synth = "build/tbu_top/results/asap7/tbu_top/base/1_2_yosys.v"
 odb = "build/tbu_top/results/asap7/tbu_top/unorm/6_final.odb"
 gds = "build/tbu_top/results/asap7/tbu_top/unorm/6_final.gds"
 
