@@ -8,9 +8,15 @@
 # ----------------------------------------------------------------------------
 
 TOP_ECO_VARIANT = eco
-TOP_ECO_START   = $(TOP_RESULTS)/6_final.odb
+# The stage starts from the routed database and runs the flow's finishing
+# itself, so the unrepaired top needs no finishing of its own.
+TOP_ECO_START   = $(TOP_RESULTS)/5_route.odb
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/tbu_top/$(TOP_ECO_VARIANT)
 TOP_ECO_FINAL   = $(TOP_ECO_RESULTS)/6_final
+
+# The routed top is signed off, handed off and taken through the late
+# change. The stage's result replaces it once its routing converges.
+TOP_SIGNOFF_RESULTS = $(TOP_RESULTS)
 
 # The repair aims 5 ps and 5% past each limit. That covers the reroute of
 # the changed nets and the gap between the stage's three-corner session and
@@ -27,7 +33,10 @@ TOP_ECO_SETTINGS = TOP_ECO_DB=$(TOP_ECO_START) \
 
 # Sign-off times slow, typical and fast, and the flow loads slow and fast
 # only, so the stage adds the typical corner.
-TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) DONT_USE_CELLS='$(TOP_DONT_USE)'
+# Most of the stage is detailed routing, which runs on the routing stage's
+# thread count.
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+               NUM_CORES=$(TOP_ROUTE_THREADS)
 TOP_ECO_CORNERS = CORNERS='slow typical fast' \
                   TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(TOP_SLICE_ABSTRACT)/tbu_slice_typical.lib'
 
@@ -45,11 +54,12 @@ TOP_ECO_INPUTS = $(TOP_SETTINGS) \
 # Repair and route
 # ----------------------------------------------------------------------------
 
-$(TOP_STAMPS)/eco.sha256: $(TOP_RESULTS)/6_final.gds FORCE
+$(TOP_STAMPS)/eco.sha256: $(TOP_ECO_START) FORCE
 	$(call top_stamp,$(TOP_ECO_INPUTS))
 
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha256
 	rm -f $@ $(TOP_ECO_RESULTS)/6_*
+	@mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/tbu_top/$(TOP_ECO_VARIANT) $(TOP_WORK)/reports/asap7/tbu_top/$(TOP_ECO_VARIANT)
 	$(TOP_ECO_ORFS) $(TOP_ECO_CORNERS) $(TOP_ECO_SETTINGS) \
 	  run RUN_SCRIPT=flow/tbu_top/timing_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
