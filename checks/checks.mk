@@ -19,7 +19,7 @@ CHECK_TOP_SDC       ?= constraints/tbu_top.sdc
 
 CHECK_SLICE_SCAN_DB ?= build/tbu_slice/results/asap7/tbu_slice/base/2_1_floorplan.odb
 CHECK_SLICE_DB      ?= build/tbu_slice/results/asap7/tbu_slice/base/6_final.odb
-CHECK_TOP_DB        ?= build/tbu_top/results/asap7/tbu_top/base/6_final.odb
+CHECK_TOP_DB        ?= $(TOP_SIGNOFF_RESULTS)/6_final.odb
 CHECK_SLICE_ECO_DB  ?= build/tbu_slice_eco/results/asap7/tbu_slice/base/6_final.odb
 CHECK_SLICE_REPORT  ?= build/signoff/tbu_slice/report.json
 CHECK_TOP_REPORT    ?= build/signoff/tbu_top/report.json
@@ -129,6 +129,7 @@ check-cases: $(CHECK_CELL_MODELS)
 	$(call expect_failure,scan_enable_cut,scan_shift: FAIL,scan-shift CHECK_RUN=case_se CHECK_SLICE_NETLIST=$(CHECK_CASES)/slice_se_cut.v)
 	$(call expect_failure,reset_removed,reset_four_state both: FAIL,reset-four-state CHECK_RUN=case_reset CHECK_TOP_NETLIST=$(CHECK_CASES)/top_reset_removed.v)
 	$(call expect_failure,flat_setup,flat_timing SS: FAIL.*setup WNS,flat-timing CHECK_RUN=case_setup CHECK_CORNERS=SS CHECK_TOP_SDC=tests/cases/setup_margin.sdc)
+	$(call expect_failure,port_skew,port_register_skew SS: FAIL,flat-timing CHECK_RUN=case_skew CHECK_CORNERS=SS CHECK_TOP_SDC=tests/cases/slice_clock_late.sdc)
 	$(call expect_failure,m6_reserved,design_figures: FAIL.*M6 shapes on reserved tracks,design-figures CHECK_RUN=case_m6 CHECK_SLICE_DB=$(CHECK_CASES)/slice_m6_reserved.odb)
 	$(call expect_failure,ir_over_share,design_figures: FAIL.*top drop on VDD,design-figures CHECK_RUN=case_ir CHECK_SLICE_REPORT=tests/cases/ir_over_share/tbu_slice.json CHECK_TOP_REPORT=tests/cases/ir_over_share/tbu_top.json)
 	$(call expect_failure,unmoved_share,unmoved_share: FAIL,unmoved-share CHECK_SLICE_ECO_DB=$(CHECK_CASES)/slice_moved.odb)

@@ -258,10 +258,40 @@ proc ps {seconds} {
   return [expr {$seconds * 1e12}]
 }
 
-set worst_skew 0.0
-set worst_skew_pair none
-set skew_misses 0
-set skew_pairs 0
+# Clock pin of the register that owns a data pin
+proc register_clock_pin {data_pin} {
+  foreach pin [get_pins -of_objects [get_cells -of_objects $data_pin]] {
+    if {[get_property $pin lib_pin_name] in {CLK clk}} {
+      return $pin
+    }
+  }
+  fail "no clock pin beside [get_full_name $data_pin]"
+}
+
+# Latest clock arrival at a register's clock pin, in ps
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set paths  [$vertex path_iterator rise max]
+  set arrival ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![string match "*clock prop*" [$path tag]]} {
+      continue
+    }
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$arrival eq "" || $time > $arrival} {
+      set arrival $time
+    }
+  }
+  $paths finish
+  if {$arrival eq ""} {
+    fail "no propagated clock at [get_full_name $pin]"
+  }
+  return $arrival
+}
+
+set pairs {}
+set worst_derated 0.0
 puts "Paths across the slice boundary"
 foreach {direction pins} [list "top to slice" $into_slices "slice to top" $out_of_slices] {
   set tag [string map {" " _} $direction]
@@ -276,16 +306,13 @@ foreach {direction pins} [list "top to slice" $into_slices "slice to top" $out_o
         set worst $path_end
       }
 
-      # clk_skew is the launch clock arrival less the capture arrival.
-      set skew [ps [$path_end clk_skew]]
-      incr skew_pairs
-      if {abs($skew) > abs($worst_skew)} {
-        set worst_skew $skew
-        set worst_skew_pair "[get_full_name [get_property $path_end startpoint]] -> [get_full_name [$path_end pin]]"
+      # clk_skew carries the 5% OCV of both clock paths, so it is shown
+      # only. The target is judged on the arrivals without derate below.
+      set derated [ps [$path_end clk_skew]]
+      if {abs($derated) > abs($worst_derated)} {
+        set worst_derated $derated
       }
-      if {abs($skew) > $skew_limit} {
-        incr skew_misses
-      }
+      lappend pairs [list [register_clock_pin [get_property $path_end startpoint]] [register_clock_pin [$path_end pin]]]
     }
     puts [format "  %-14s %-6s %6d endpoints, worst slack %8.1f ps" $direction $word [llength $path_ends] [ps [$worst slack]]]
     puts "      [get_full_name [get_property $worst startpoint]] -> [get_full_name [$worst pin]]"
@@ -294,11 +321,41 @@ foreach {direction pins} [list "top to slice" $into_slices "slice to top" $out_o
   }
 }
 
-puts "Clock skew across the slice boundary"
-puts [format "  %-28s %8d" "register pairs" $skew_pairs]
+# The skew target of the clock tree is a spread of clock arrivals, which the
+# port budgets add to the wire and logic delays. OCV is counted by the
+# timing checks, so the pairs are measured with every derate removed.
+unset_timing_derate
+sta::worst_slack_cmd max
+set arrivals {}
+set worst_skew 0.0
+set worst_skew_pair none
+set skew_misses 0
+foreach pair $pairs {
+  set times {}
+  foreach pin $pair {
+    set name [get_full_name $pin]
+    if {![dict exists $arrivals $name]} {
+      dict set arrivals $name [clock_arrival $pin]
+    }
+    lappend times [dict get $arrivals $name]
+  }
+  set skew [expr {[lindex $times 0] - [lindex $times 1]}]
+  if {abs($skew) > abs($worst_skew)} {
+    set worst_skew $skew
+    set worst_skew_pair "[get_full_name [lindex $pair 0]] -> [get_full_name [lindex $pair 1]]"
+  }
+  if {abs($skew) > $skew_limit} {
+    incr skew_misses
+  }
+}
+
+puts "Clock skew across the slice boundary, launch less capture, no derate"
+puts [format "  %-28s %8d" "register pairs" [llength $pairs]]
+puts [format "  %-28s %8d" "clock pins" [dict size $arrivals]]
 puts [format "  %-28s %8.1f ps (limit %.0f)" "worst skew" $worst_skew $skew_limit]
 puts "      $worst_skew_pair"
 puts [format "  %-28s %8d" "pairs over the limit" $skew_misses]
+puts [format "  %-28s %8.1f ps" "worst skew with OCV" $worst_derated]
 
 # ----------------------------------------------------------------------------
 # Verdicts

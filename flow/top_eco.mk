@@ -8,9 +8,9 @@
 # ----------------------------------------------------------------------------
 
 TOP_ECO_VARIANT = eco
-# The stage starts from the routed database and runs the flow's finishing
-# itself, so the unrepaired top needs no finishing of its own.
-TOP_ECO_START   = $(TOP_RESULTS)/5_route.odb
+# The stage starts from the finished top and its extracted parasitics.
+TOP_ECO_START   = $(TOP_RESULTS)/6_final.odb
+TOP_ECO_SPEF    = $(TOP_RESULTS)/6_final.spef
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/tbu_top/$(TOP_ECO_VARIANT)
 TOP_ECO_FINAL   = $(TOP_ECO_RESULTS)/6_final
 
@@ -23,6 +23,7 @@ TOP_SIGNOFF_RESULTS = $(TOP_RESULTS)
 # sign-off's one corner a session, whose port budgets count from a register
 # chosen per corner (up to 1.8 ps of hold on T19).
 TOP_ECO_SETTINGS = TOP_ECO_DB=$(TOP_ECO_START) \
+                   TOP_ECO_SPEF=$(TOP_ECO_SPEF) \
                    TOP_ECO_SLEW_MARGIN=5 \
                    TOP_ECO_CAP_MARGIN=5 \
                    TOP_ECO_SETUP_MARGIN=5 \
@@ -43,10 +44,19 @@ TOP_ECO_CORNERS = CORNERS='slow typical fast' \
 TOP_ECO_INPUTS = $(TOP_SETTINGS) \
                  flow/top_eco.mk \
                  $(TOP_ECO_START) \
+                 $(TOP_ECO_SPEF) \
                  $(TOP_ABSTRACT_VIEWS) \
                  constraints/tbu_top.sdc \
                  flow/tbu_top/timing_eco.tcl \
-                 flow/tbu_top/route_layers.tcl
+                 flow/tbu_top/eco_reports.tcl
+
+TOP_ECO_ROUTE_INPUTS = $(TOP_SETTINGS) \
+                       flow/top_eco.mk \
+                       $(TOP_ECO_RESULTS)/5_4_eco_repair.odb \
+                       $(TOP_ECO_RESULTS)/5_4_eco_nets.txt \
+                       flow/tbu_top/eco_route.tcl \
+                       flow/tbu_top/eco_reports.tcl \
+                       flow/tbu_top/route_layers.tcl
 
 .PHONY: top-eco
 
@@ -57,11 +67,21 @@ TOP_ECO_INPUTS = $(TOP_SETTINGS) \
 $(TOP_STAMPS)/eco.sha256: $(TOP_ECO_START) FORCE
 	$(call top_stamp,$(TOP_ECO_INPUTS))
 
-$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha256
-	rm -f $@ $(TOP_ECO_RESULTS)/6_*
+# The repair and the routing of the changed nets run in sessions of their
+# own, each with its database.
+$(TOP_ECO_RESULTS)/5_4_eco_repair.odb $(TOP_ECO_RESULTS)/5_4_eco_nets.txt &: $(TOP_STAMPS)/eco.sha256
+	rm -f $(TOP_ECO_RESULTS)/5_* $(TOP_ECO_RESULTS)/6_*
 	@mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/tbu_top/$(TOP_ECO_VARIANT) $(TOP_WORK)/reports/asap7/tbu_top/$(TOP_ECO_VARIANT)
 	$(TOP_ECO_ORFS) $(TOP_ECO_CORNERS) $(TOP_ECO_SETTINGS) \
-	  run RUN_SCRIPT=flow/tbu_top/timing_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	  run RUN_SCRIPT=flow/tbu_top/timing_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
+
+$(TOP_STAMPS)/eco_route.sha256: $(TOP_ECO_RESULTS)/5_4_eco_repair.odb FORCE
+	$(call top_stamp,$(TOP_ECO_ROUTE_INPUTS))
+
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco_route.sha256
+	rm -f $@ $(TOP_ECO_RESULTS)/6_*
+	$(TOP_ECO_ORFS) $(TOP_ECO_CORNERS) $(TOP_ECO_SETTINGS) \
+	  run RUN_SCRIPT=flow/tbu_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -1,5 +1,5 @@
 # ============================================================================
-# timing_eco.tcl    Slew, hold and setup ECO on the routed top
+# timing_eco.tcl    Slew, hold and setup repair of the routed top
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -7,72 +7,18 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TOP_ECO_DB)
 source $::env(LAYER_PARASITICS_FILE)
+source $::env(TOP_FLOW_DIR)/eco_reports.tcl
 
 set block [ord::get_db_block]
 
-# ----------------------------------------------------------------------------
-# Extraction and figures
-# ----------------------------------------------------------------------------
-
-# The technology LEF gives the cuts no resistance, so the platform's via
-# values (its setRC.tcl) are set for the extraction only, and the tech gets
-# its own values back after it. ASAP7 has one rule set, so every
-# corner reads the same SPEF.
-proc extract_wires {spef} {
-  set saved {}
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    set cut [[ord::get_db_tech] findLayer $layer]
-    lappend saved $cut [$cut getResistance]
-    $cut setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach {cut ohms} $saved {
-    $cut setResistance $ohms
-  }
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+# The routed top's parasitics come from the flow's final report. With an
+# extraction run on the database here, the detailed router later met the
+# kept wires of every net as violations (203,000 a fifth of the way into
+# its first pass on T26, in this session and in a routing session of its
+# own alike). Without it, the same pass read 3.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(TOP_ECO_SPEF)
 }
-
-# Pins over the slew, capacitance and fanout limits at one corner, by kind
-proc electrical_violations {corner report} {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $corner > $report
-  set pins {slew {} capacitance {} fanout {}}
-  set kind ""
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^max (slew|capacitance|fanout)} $line -> found]} {
-      set kind $found
-    } elseif {$kind ne "" && [string match "*VIOLATED*" $line]} {
-      dict lappend pins $kind [lindex $line 0]
-    }
-  }
-  close $file
-  return $pins
-}
-
-proc report_corners {stage} {
-  foreach corner $::env(CORNERS) {
-    set setup_ends [llength [find_timing_paths -path_delay max -scenes $corner \
-      -group_path_count 1000000 -endpoint_path_count 1 -slack_max -0.001]]
-    set hold_ends [llength [find_timing_paths -path_delay min -scenes $corner \
-      -group_path_count 1000000 -endpoint_path_count 1 -slack_max -0.001]]
-    set pins [electrical_violations $corner $::env(REPORTS_DIR)/eco_${stage}_${corner}_electrical.rpt]
-    report_checks -path_delay max -scenes $corner -group_path_count 20 -format end \
-      > $::env(REPORTS_DIR)/eco_${stage}_${corner}_setup.rpt
-    report_checks -path_delay min -scenes $corner -group_path_count 20 -format end \
-      > $::env(REPORTS_DIR)/eco_${stage}_${corner}_hold.rpt
-    utl::info FLW 761 [format "%-6s %-7s setup %7.1f ps TNS %9.1f ps %4d ends, hold %6.1f ps TNS %8.1f ps %4d ends, slew %3d cap %3d fanout %3d" \
-      $stage $corner \
-      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] $setup_ends \
-      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner] $hold_ends \
-      [llength [dict get $pins slew]] [llength [dict get $pins capacitance]] [llength [dict get $pins fanout]]]
-  }
-}
-
-extract_wires $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -283,6 +229,7 @@ utl::info FLW 764 "$added cells added, $resized resized, $swapped swapped in pla
 # A net has changed when its pins changed or one of its cells was added,
 # resized or moved. The held clock nets must not be among them.
 set changed_nets 0
+set changed_net_names {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -305,84 +252,15 @@ foreach net [$block getNets] {
     utl::error FLW 765 "the ECO changed clock net $name at $touched"
   }
   incr changed_nets
+  dict set changed_net_names $name 1
 }
-
-# Every signal net but the clock nets loses its wires. Routed around kept
-# wires, the new cells under the M2 wires of the scan enable nets gave the
-# detailed router 1.5 million markers in its first pass on T19, and a pass
-# over the die costs the same whether it routes two nets or all of them.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-utl::info FLW 766 "$changed_nets changed nets; wires of $destroyed of the $wired_before wired nets removed, clock wires kept"
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-# The global router routes only the nets without wires, and the detailed
-# router keeps the wired clock nets in its first passes.
-source $::env(TOP_FLOW_DIR)/route_layers.tcl
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt \
-  -congestion_iterations 30 -verbose
-
-# The detailed router can stop with DRT-1231 on a pin of a net that kept its
-# wires, which here can only be a clock net. That net then loses its wires
-# too and the route starts again, and the log names it.
-proc route_details {} {
-  set block [ord::get_db_block]
-  set restarts 0
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]
-        || [incr restarts] > $::env(TOP_ECO_ROUTE_RESTARTS)} {
-      utl::error FLW 767 "detailed route failed after $restarts restarts: $message"
-    }
-    set slash [string last / $pin]
-    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set net   [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {[$net getWire] eq "NULL"} {
-      utl::error FLW 771 "DRT-1231 on $pin, whose net [$net getName] has no wires"
-    }
-    utl::warn FLW 768 "DRT-1231 on $pin: wires of [$net getName] removed, route restarted"
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-route_details
-
-set iteration 0
-while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  route_details
-  incr iteration
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 770 "the ECO left unrouted nets"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+utl::info FLW 773 "$changed_nets changed nets of the $wired_before that were wired"
 
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
+# The routing runs in a session of its own, on the written database.
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }
@@ -390,8 +268,11 @@ dict for {name inst} $clock_cells {
   $inst setDoNotTouch 0
 }
 
-extract_wires $::env(RESULTS_DIR)/5_4_eco_after.spef
-report_corners after
+set file [open $::env(RESULTS_DIR)/5_4_eco_nets.txt w]
+foreach name [lsort [dict keys $changed_net_names]] {
+  puts $file $name
+}
+close $file
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repair.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_repair.sdc

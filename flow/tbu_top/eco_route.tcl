@@ -1,0 +1,108 @@
+# ============================================================================
+# eco_route.tcl    Routing of the nets that the top ECO changed
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_repair.odb 5_4_eco_repair.sdc
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(TOP_FLOW_DIR)/eco_reports.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Changed nets
+# ----------------------------------------------------------------------------
+
+# Only the changed nets lose their wires. Every other net keeps its wires
+# and guides, and the detailed router rips up those that the new cells
+# block. Removing every signal wire took the detailed router 71 minutes on
+# T25, and the incremental global router, which is FastRoute, can't take
+# the nets that cross the slice row over the slices on M7. Reconnecting a
+# pin marks a net for the incremental global router.
+source $::env(TOP_FLOW_DIR)/route_layers.tcl
+global_route -start_incremental
+
+set file [open $::env(RESULTS_DIR)/5_4_eco_nets.txt]
+set names [split [string trim [read $file]] "\n"]
+close $file
+set destroyed 0
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 772 "changed net $name is not in the database"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    set inst  [$iterm getInst]
+    set mterm [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$inst findITerm $mterm] connect $net
+  }
+}
+utl::info FLW 766 "[llength $names] changed nets, $destroyed of them had wires and lost them"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The detailed router can stop with DRT-1231 on a pin of a net that kept its
+# wires. That net then loses its wires too and the route starts again, and
+# the log names it.
+proc route_details {} {
+  set block [ord::get_db_block]
+  set restarts 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]
+        || [incr restarts] > $::env(TOP_ECO_ROUTE_RESTARTS)} {
+      utl::error FLW 767 "detailed route failed after $restarts restarts: $message"
+    }
+    set slash [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net   [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] eq "NULL"} {
+      utl::error FLW 771 "DRT-1231 on $pin, whose net [$net getName] has no wires"
+    }
+    utl::warn FLW 768 "DRT-1231 on $pin: wires of [$net getName] removed, route restarted"
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+route_details
+
+set iteration 0
+while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  route_details
+  incr iteration
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 770 "the ECO left unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+# The constraints are those that the repair session wrote, with the port
+# budgets of the built tree and the scan ports left out.
+extract_wires $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_corners after
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
