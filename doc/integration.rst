@@ -157,7 +157,7 @@ folder                 database
 =====================  ==========================================================
 ``tbu_slice/``         frozen slice (``make slice-final``)
 ``tbu_slice_unorm/``   slice with the late change (``make slice-unorm-eco``)
-``tbu_top/``           top after its timing ECO (``make top-eco``), frozen slices
+``tbu_top/``           routed top (``make top-final``), frozen slices
 ``tbu_top_unorm/``     the same top with the changed slice (``make top-unorm``)
 =====================  ==========================================================
 
@@ -283,20 +283,22 @@ list, with these figures:
 =================================  ====================================  ============
 item                               figure                                run
 =================================  ====================================  ============
-setup at SS, ``func``              -35.7 ps, TNS -3.42 ns (``wr_ready``  T25
-                                   of slices 0 and 2 into the port
-                                   fragment buffers)
-hold at TT and FF                  -0.6 ps and -9.1 ps                   T25
-slew over 320 ps                   52 pins at SS (worst 371 ps), 42 at   T25
-                                   TT, 46 at FF
-flat timing                        SS setup -29.0 ps, FF hold -9.1 ps    T25, S12
-port register pairs over 30 ps     18,359 at SS, 18,564 at FF            T25, S12
-setup at SS, changed slice         -48.3 ps, TNS -8.57 ns                T25U
-flat timing, changed slice         SS setup -41.6 ps, FF hold -9.1 ps    T25U, U3
+setup at SS, ``func``              -7.8 ps on one endpoint               T26
+                                   (``u_slice7/wr_ready`` into a port 3
+                                   fragment head register)
+hold at TT and FF                  -1.0 ps and -9.1 ps                   T26
+slew over 320 ps                   6 pins at SS (worst 340 ps)           T26
+clock slew                         62.9 ps at TT on one pin (limit 60)   T26
+flat timing                        SS setup -0.9 ps, FF hold -9.1 ps     T26, S13
+port register pairs over 30 ps     2,867 at SS (worst 46.6 ps), none at  T26, S13
+                                   FF
+changed slice in the top           not built on T26 (T25U: SS setup      T25U
+                                   -48.3 ps)
 release record                     no release run yet                    none
 =================================  ====================================  ============
 
-These figures are from the routed top before its timing ECO stage, which had
-not run on T25. The pair count is the project's own check. Sign-off's port
-skew check passes at every corner (run T25), and the cause of the difference
-has not been traced.
+These figures are from the routed top before its timing ECO stage. The
+stage's repair met setup, hold and slew at every corner on T26, and its
+routed result has no sign-off yet. The pair count is the project's own
+check, on clock arrivals without derate. Sign-off's port skew check
+(45.45 ps) passes.

@@ -11,31 +11,29 @@ each) in one row under the top level `tbu_top`.
 ![Routed slice](runs/tbu_slice_routed.png)
 
 The design is **not signed off**. The RTL is frozen, with the slice outline
-at 107.136 x 105.570 um (11,310 um2), apart from the top's resolve path,
-changed after freeze with the report lines in the specification's change
-table. The slice is routed to GDS, repaired by a scripted timing ECO, and
-its whole sign-off run gives `SIGNOFF PASS` (runs S10, C4, S11, and S12,
-which rebuilt it from an empty build folder on a new machine with the same
-figures). The late change (FP16 to unorm rounding to nearest even) is a
+at 107.136 x 105.570 um (11,310 um2), apart from the top's resolve path and
+the core port's skid entry, changed after freeze with the report lines in
+the specification's change table. The slice is routed to GDS, repaired by a
+scripted timing ECO, and its whole sign-off run gives `SIGNOFF PASS` (runs
+S10 to S13, S13 rebuilt from an empty build folder on a new machine with the
+same figures). The late change (FP16 to unorm rounding to nearest even) is a
 scripted ECO on the frozen routed slice that keeps 99.65% of its cells in
-place (runs U2 and U3), and its own sign-off passes every check but the
+place (runs U2 to U4), and its own sign-off passes every check but the
 record that a release run writes.
 
-The top of the present RTL is routed as run T25, with the clock delay
-stages set again on the routing stage's own global routes and clock nets
-held to M5 to M7 (record top_route_7). Its sign-off gives `SIGNOFF FAIL`
-(25 passed). The clocks check (port skew) and the IR drop now pass, and
-failed only on their old pending rows, which are removed. Setup at SS
-(-35.7 ps, slice write-ready outputs into the port fragment buffers), hold
-at TT and FF (-0.6 and -9.1 ps) and slew on 52 pins stay open, since the
-timing ECO stage has not run on T25. Flat timing misses SS setup by
-29.0 ps and FF hold by 9.1 ps. The top with the changed slice (`make
-top-unorm`, `signoff/tbu_top_eco.toml`, run T25U) gives `SIGNOFF FAIL`
-(27 passed, frozen, clocks, IR, DRC and LVS among them), with setup at SS
-12.6 ps worse than the frozen build and the same other misses. No release
-run has been made. `signoff/pending` lists every open item with its figure.
+The top is routed as run T26, the first build with the skid entry that no
+longer waits for the slices' ready outputs (record top_route_8). Setup at
+SS went from -35.7 ps on 313 endpoints (T25) to -7.8 ps on one, and slew
+from 52 pins to 6. Its sign-off gives `SIGNOFF FAIL` on one clock pin whose
+slew is 62.9 ps at TT (limit 60), with setup, hold (-1.0 ps TT, -9.1 ps FF)
+and slew open. IR drop, LVS and routing pass. Flat timing misses SS setup
+by 0.9 ps and FF hold by 9.1 ps. The top's timing ECO stage now reroutes
+only the nets that it changes. Its repair met setup, hold and slew at every
+corner on T26, but its routed result has no sign-off yet. The top with the
+changed slice was not rebuilt on T26, and no release run has been made.
+`signoff/pending` lists every open item with its figure.
 
-![Top, routed, run T25](runs/tbu_top_routed.png)
+![Top, routed, run T26](runs/tbu_top_routed.png)
 
 ## Targets and results
 
@@ -47,9 +45,9 @@ view with a 10% derate, so those figures are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 909 ps, setup and hold at SS and FF, both modes | func setup +6.1 ps SS, +89.8 ps TT, +134.0 ps FF; hold +24.5 ps SS, +6.1 ps FF; shift setup +9.10 ns SS | S10 sign-off (`SIGNOFF PASS`) |
-| core clock, top | 909 ps at each level and flat | routed sign-off: func setup -35.7 ps SS (TNS -3.42 ns), met at TT and FF; hold met at SS, -0.6 ps TT, -9.1 ps FF | T25 sign-off |
-| slew, load, fanout | within the cell limits (slew 320 ps) | slice pass; top 52 pins over at SS (worst 371 ps), 42 at TT, 46 at FF; load pass | S10, T25 sign-off |
-| flat timing | 909 ps across both levels | SS setup -29.0 ps (TNS -1.79 ns), hold +9.6 ps; FF setup +142.2 ps, hold -9.1 ps | T25 routed with the S12 slice, `make flat-timing` |
+| core clock, top | 909 ps at each level and flat | routed sign-off: func setup -7.8 ps SS on one endpoint, met at TT and FF; hold met at SS, -1.0 ps TT, -9.1 ps FF; the ECO stage's repair session reads setup +8.4 ps SS and hold +5.0 ps FF before its routing | T26 sign-off, T26E repair |
+| slew, load, fanout | within the cell limits (slew 320 ps) | slice pass; top 6 pins over at SS (worst 340 ps); load pass | S13, T26 sign-off |
+| flat timing | 909 ps across both levels | SS setup -0.9 ps (one endpoint), hold +7.7 ps; FF setup +152.0 ps, hold -9.1 ps | T26 routed with the S13 slice, `make flat-timing` |
 | write throughput | 4 quad-attachment writes a cycle | 4.000 (both workload shapes) | bench `+test=workload`, `+test=workload_lighting` |
 | subpass read latency | at most 8 cycles | 6 cycles | bench `+test=subpass` |
 | resolve of one tile | 256 cycles | 256 cycles | bench `+test=resolve` |
@@ -63,14 +61,14 @@ view with a 10% derate, so those figures are estimates.
 | channels between slices | at most 12 um | 6.048 um, die 910.44 x 163.89 um | T7 |
 | reserved M6 tracks | every third track free in the slice | 0 of 699 slice M6 shapes on the 550 reserved tracks | S9 |
 | SLVT share | at most 35% of cells | slice 0%, top 1.7% routed, whole design 0.3% | T25, `make design-figures` |
-| routing, top | no overflow, no violations | CUGR left 1,228 of wire overflow; 0 violations after detailed routing | T25 |
+| routing, top | no overflow, no violations | CUGR left 1,168 of wire overflow; 0 violations after detailed routing | T26 |
 | slice clock | SRAM clock pins balanced with their flops | -25.0 to +28.7 ps at SS, skew 19.3 ps, insertion 245.2 ps SS, 146.7 ps FF | S9 |
-| port register skew | top and slice registers within 30 ps | sign-off clocks check passes (port skew within 45.45 ps at every corner); own pair check 18,359 pairs over 30 ps at SS (worst 186.0 ps), 18,564 at FF | T25 sign-off, `make flat-timing` |
-| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.233% VDD, 0.232% VSS; top 1.83% VDD, 1.88% VSS (pass), 2.06% and 2.11% summed | S11, T25 sign-off |
+| port register skew | top and slice registers within 30 ps | sign-off's port skew (45.45 ps) passes; own pair check on clock arrivals without derate: 2,867 of 16,304 pairs over 30 ps at SS (worst 46.6 ps), none at FF (worst 24.6 ps) | T26 sign-off, `make flat-timing` |
+| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.233% VDD, 0.232% VSS; top 1.83% VDD, 1.88% VSS (pass), 2.06% and 2.11% summed | S13, T26 sign-off |
 | DRC, LVS | clean | slice DRC 0, LVS pass; top 0 router violations, sign-off LVS pass, DRC pass (deck on 313 windows) | S10, T25 sign-off |
 | coverage | 90% of lines and branches | top 99.84% and 99.65%, slice 99.64% and 99.28% | `make bench` in CI |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, the bypass of `u_south_reset_sync` caught by `+test=reset_core`; slice 30 of 30 and 20 of 20 with its own testbench, which counts SRAM enables and gated clock edges, 27 and 15 by the top's alone (specification, section 12.1) | `make bench` in CI |
-| scan shift | every chain | 20 chains pass on the signed-off slice with the routed top | `make scan-shift` on T25 |
+| scan shift | every chain | 20 chains pass on the signed-off slice with the routed top | `make scan-shift` on T26 |
 | four-state reset | no control output unknown after each reset | pass for each reset alone and both, on the signed-off slice with the routed top | `make reset-four-state` on T25 |
 
 ## Using the repository
