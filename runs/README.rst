@@ -23,9 +23,8 @@ T25 starts from T24's placement. Its clock tree row still times the scan
 enable paths, which the routing stage leaves out since sign-off holds
 ``scan_en`` constant. T25U is T25 with the rounding ECO slice of U3 (record
 top_route_7). S13, U4 and T26 were built from an empty build folder on a
-new machine. T26's sign-off row leaves DRC as n/a where its DRC check had
-not ended when the record was written, and T26E's row is the timing ECO
-stage's own figure after its repair, before its routing.
+new machine. T26E's row is the timing ECO stage's own figure after its
+repair, before its routing.
 
 ===  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 run  level  stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC   die (um2)  record
@@ -74,7 +73,7 @@ T25U top    unorm, sign-off     -48.3     -8.57     -9.1       0         pass  1
 S13  slice  GDS, sign-off       +6.1      0.00      +6.1       0         0     11,310     top_route_8
 U4   slice  GDS, unorm ECO      +4.60     0.00      +7.31      0         n/a   11,310     top_route_8
 T26  top    global route        -16.7     -0.46     +10.0      1,168     n/a   149,212    top_route_8
-T26  top    GDS, sign-off       -7.8      -0.01     -9.1       0         n/a   149,212    top_route_8
+T26  top    GDS, sign-off       -7.8      -0.01     -9.1       0         pass  149,212    top_route_8
 T26E top    ECO repair          +8.4      0.00      +5.0       n/a       n/a   149,212    top_route_8
 ===  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 

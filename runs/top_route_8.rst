@@ -98,8 +98,9 @@ The specification's 30 ps is a spread of clock arrivals, which the port
 budgets add to wire and logic delay, while the OCV is counted inside each
 timing check. The check now removes every derate once the slacks are
 taken and compares the clock arrivals of each pair. The derated figure is
-still printed. A planted fault (slice 0's clock feed given 100 ps in
-``tests/cases/slice_clock_late.sdc``) must make it fail.
+still printed. On a planted fault (slice 0's clock feed given 100 ps in
+``tests/cases/slice_clock_late.sdc``) it failed as it must, with 4,391
+pairs over 30 ps at SS.
 
 3  Run T26
 ==========
@@ -116,7 +117,8 @@ repair                                 -0.46 ns after repair (T25: -98.1 ps,
                                        -15.67 ns); 5,325 hold buffers, 50 minutes
 detailed route             61          0 violations (12 threads)
 fill, GDS, final report    20          setup -7.8 ps on one endpoint (T25: -35.7 ps)
-top sign-off               see below
+top sign-off               68          ``SIGNOFF FAIL``, 26 passed; failed: clocks;
+                                       open: slack, electrical, record (12 cores)
 =========================  ==========  ============================================
 
 The sign-off of the routed T26 (``signoff run signoff/tbu_top.toml -j 12``)
@@ -134,7 +136,10 @@ slew, SS                    52 pins (worst 371 ps)          6 pins (worst 340 ps
 clocks                      pass                            clock slew 62.9 ps at TT on
                                                             one pin (limit 60),
                                                             ``u_port0_reset_sync``
-IR drop, LVS, routing       pass                            pass
+IR drop (VDD, VSS)          1.83%, 1.88%                    1.83%, 1.88%
+DRC, LVS, routing           pass                            pass
+cells                       32,660 synthesized, 44,034      31,116 synthesized, 42,897
+                            routed                          placed
 ==========================  ==============================  ==============================
 
 The shift mode gives the same slack figures as func. The one setup miss

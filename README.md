@@ -26,7 +26,7 @@ longer waits for the slices' ready outputs (record top_route_8). Setup at
 SS went from -35.7 ps on 313 endpoints (T25) to -7.8 ps on one, and slew
 from 52 pins to 6. Its sign-off gives `SIGNOFF FAIL` on one clock pin whose
 slew is 62.9 ps at TT (limit 60), with setup, hold (-1.0 ps TT, -9.1 ps FF)
-and slew open. IR drop, LVS and routing pass. Flat timing misses SS setup
+and slew open. IR drop, DRC, LVS and routing pass. Flat timing misses SS setup
 by 0.9 ps and FF hold by 9.1 ps. The top's timing ECO stage now reroutes
 only the nets that it changes. Its repair met setup, hold and slew at every
 corner on T26, but its routed result has no sign-off yet. The top with the
@@ -57,7 +57,7 @@ view with a 10% derate, so those figures are estimates.
 | slice utilization | 52% | 51.95% binding (scan netlist plus SRAMs), 53.5% routed | S8, S9 sign-off |
 | slice outline | aspect ratio at most 1.5 | 107.136 x 105.570 um (11,310 um2), 1.02, frozen | S8 |
 | slice size | about 22,000 cells | 23,812 placed cells, 2,217 flops, 8 SRAMs | S9 |
-| top size | about 17,000 cells (estimate corrected to 35,000) | 32,660 synthesized, 44,034 routed cells with clock tree and repair buffers | T25 |
+| top size | about 17,000 cells (estimate corrected to 35,000) | 31,116 synthesized, 42,897 placed cells with clock tree and repair buffers | T26 sign-off |
 | channels between slices | at most 12 um | 6.048 um, die 910.44 x 163.89 um | T7 |
 | reserved M6 tracks | every third track free in the slice | 0 of 699 slice M6 shapes on the 550 reserved tracks | S9 |
 | SLVT share | at most 35% of cells | slice 0%, top 1.7% routed, whole design 0.3% | T25, `make design-figures` |
@@ -65,11 +65,11 @@ view with a 10% derate, so those figures are estimates.
 | slice clock | SRAM clock pins balanced with their flops | -25.0 to +28.7 ps at SS, skew 19.3 ps, insertion 245.2 ps SS, 146.7 ps FF | S9 |
 | port register skew | top and slice registers within 30 ps | sign-off's port skew (45.45 ps) passes; own pair check on clock arrivals without derate: 2,867 of 16,304 pairs over 30 ps at SS (worst 46.6 ps), none at FF (worst 24.6 ps) | T26 sign-off, `make flat-timing` |
 | static IR drop | 3% per rail (1% slice, 2% top) | slice 0.233% VDD, 0.232% VSS; top 1.83% VDD, 1.88% VSS (pass), 2.06% and 2.11% summed | S13, T26 sign-off |
-| DRC, LVS | clean | slice DRC 0, LVS pass; top 0 router violations, sign-off LVS pass, DRC pass (deck on 313 windows) | S10, T25 sign-off |
+| DRC, LVS | clean | slice DRC 0, LVS pass; top 0 router violations, sign-off DRC and LVS pass | S13, T26 sign-off |
 | coverage | 90% of lines and branches | top 99.84% and 99.65%, slice 99.64% and 99.28% | `make bench` in CI |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, the bypass of `u_south_reset_sync` caught by `+test=reset_core`; slice 30 of 30 and 20 of 20 with its own testbench, which counts SRAM enables and gated clock edges, 27 and 15 by the top's alone (specification, section 12.1) | `make bench` in CI |
 | scan shift | every chain | 20 chains pass on the signed-off slice with the routed top | `make scan-shift` on T26 |
-| four-state reset | no control output unknown after each reset | pass for each reset alone and both, on the signed-off slice with the routed top | `make reset-four-state` on T25 |
+| four-state reset | no control output unknown after each reset | pass for each reset alone and both, on the signed-off slice with the routed top | `make reset-four-state` on T26 |
 
 ## Using the repository
 
