@@ -176,6 +176,11 @@ left in, the same pairs read up to -183.7 ps, which is what the old count
 of 18,359 pairs measured. Which clock groups the pairs over 30 ps fall
 in was not traced. Sign-off's own port skew check (45.45 ps) passes.
 
+The design figures (``make design-figures``) pass on T26: SLVT 1.8% of
+the top's cells and 0.3% of the whole design, IR drop summed with the
+slice 2.066% on VDD and 2.114% on VSS against 3%. Scan shift through the
+20 chains and the four-state reset simulation pass.
+
 5  What stays open
 ==================
 

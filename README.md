@@ -60,7 +60,7 @@ view with a 10% derate, so those figures are estimates.
 | top size | about 17,000 cells (estimate corrected to 35,000) | 31,116 synthesized, 42,897 placed cells with clock tree and repair buffers | T26 sign-off |
 | channels between slices | at most 12 um | 6.048 um, die 910.44 x 163.89 um | T7 |
 | reserved M6 tracks | every third track free in the slice | 0 of 699 slice M6 shapes on the 550 reserved tracks | S9 |
-| SLVT share | at most 35% of cells | slice 0%, top 1.7% routed, whole design 0.3% | T25, `make design-figures` |
+| SLVT share | at most 35% of cells | slice 0%, top 1.8% routed, whole design 0.3% | T26, `make design-figures` |
 | routing, top | no overflow, no violations | CUGR left 1,168 of wire overflow; 0 violations after detailed routing | T26 |
 | slice clock | SRAM clock pins balanced with their flops | -25.0 to +28.7 ps at SS, skew 19.3 ps, insertion 245.2 ps SS, 146.7 ps FF | S9 |
 | port register skew | top and slice registers within 30 ps | sign-off's port skew (45.45 ps) passes; own pair check on clock arrivals without derate: 2,867 of 16,304 pairs over 30 ps at SS (worst 46.6 ps), none at FF (worst 24.6 ps) | T26 sign-off, `make flat-timing` |
