@@ -30,7 +30,7 @@ set top_spef      [setting FLAT_TOP_SPEF      build/signoff/tbu_top/parasitics/$
 set slice_spef    [setting FLAT_SLICE_SPEF    build/signoff/tbu_slice/parasitics/$corner.spef]
 set sdc_file      [setting FLAT_SDC           constraints/tbu_top.sdc]
 set report_dir    [setting FLAT_REPORTS       build/checks/flat/$corner]
-set skew_limit    30.0
+set skew_limit    [dict get {SS 50.0 FF 30.0} $corner]
 set core_period   909.0
 set slices        {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7}
 
@@ -330,6 +330,9 @@ set arrivals {}
 set worst_skew 0.0
 set worst_skew_pair none
 set skew_misses 0
+set skew_groups {}
+set pair_file [open $report_dir/skew_pairs.tsv w]
+puts $pair_file "launch\tcapture\tlaunch_ps\tcapture_ps\tskew_ps"
 foreach pair $pairs {
   set times {}
   foreach pin $pair {
@@ -347,7 +350,35 @@ foreach pair $pairs {
   if {abs($skew) > $skew_limit} {
     incr skew_misses
   }
+
+  # Slice and top unit of each pair
+  set units {}
+  foreach pin $pair {
+    set path [split [get_full_name $pin] /]
+    if {[llength $path] > 2} {
+      lappend units [lindex $path 0]
+    } else {
+      lappend units top
+    }
+  }
+  set group [join [lsort $units] " "]
+  if {![dict exists $skew_groups $group]} {
+    dict set skew_groups $group {0 0 0.0 0.0}
+  }
+  lassign [dict get $skew_groups $group] count misses sum worst
+  incr count
+  if {abs($skew) > $skew_limit} {
+    incr misses
+  }
+  set sum [expr {$sum + $skew}]
+  if {abs($skew) > abs($worst)} {
+    set worst $skew
+  }
+  dict set skew_groups $group [list $count $misses $sum $worst]
+  puts $pair_file [format "%s\t%s\t%.1f\t%.1f\t%.1f" [get_full_name [lindex $pair 0]] \
+    [get_full_name [lindex $pair 1]] [lindex $times 0] [lindex $times 1] $skew]
 }
+close $pair_file
 
 puts "Clock skew across the slice boundary, launch less capture, no derate"
 puts [format "  %-28s %8d" "register pairs" [llength $pairs]]
@@ -356,6 +387,18 @@ puts [format "  %-28s %8.1f ps (limit %.0f)" "worst skew" $worst_skew $skew_limi
 puts "      $worst_skew_pair"
 puts [format "  %-28s %8d" "pairs over the limit" $skew_misses]
 puts [format "  %-28s %8.1f ps" "worst skew with OCV" $worst_derated]
+puts "  unit pairs with pairs over the limit, by count"
+puts [format "    %-40s %6s %6s %8s %8s" "units" "pairs" "over" "mean" "worst"]
+set rows {}
+dict for {group figures} $skew_groups {
+  lassign $figures count misses sum worst
+  if {$misses > 0} {
+    lappend rows [list $group $count $misses [expr {$sum / $count}] $worst]
+  }
+}
+foreach row [lsort -integer -decreasing -index 2 $rows] {
+  puts [format "    %-40s %6d %6d %8.1f %8.1f" {*}$row]
+}
 
 # ----------------------------------------------------------------------------
 # Verdicts

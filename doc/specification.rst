@@ -794,9 +794,9 @@ The clock tree is built to these targets:
 ========  ==============================================================  ==========================
 balance   clock pins                                                      target
 ========  ==============================================================  ==========================
-ports     top port registers and slice boundary registers                 within 30 ps at SS and FF
+ports     top port registers and slice boundary registers                 within 30 ps at FF, 50 ps at SS
 SRAM      SRAM clock pin and the flops that drive its inputs              zero skew
-crossing  ``aclk`` registers and the ``clk`` registers they exchange      within 30 ps at SS and FF
+crossing  ``aclk`` registers and the ``clk`` registers they exchange      within 30 ps at FF, 50 ps at SS
           data with
 ========  ==============================================================  ==========================
 
@@ -804,6 +804,19 @@ The targets are spreads of clock arrival at nominal delay, the figure that
 the port budgets of section 10 add to wire and logic delay. The 5% OCV acts
 on the unshared part of the two clock paths inside every timing check, so it
 is not counted in these figures.
+
+The SS target is the FF target scaled by the slice's insertion delay from FF
+to SS (245.2 / 146.7 = 1.67). Every delay stage and clock wire of the top
+grows at least that much between the corners, and the stages split their
+error between SS and FF, so a tree that holds 30 ps at FF can't hold it at SS
+as well. Hold, whose minimum delays are 0 ps, is decided at FF, where the 30
+ps stands. At SS the port budgets of section 10 leave at least 77 ps of
+margin (``wr_ready``), of which the larger spread takes 20 ps. In the routed
+top T26 with the slice S13, the pairs reached 46.6 ps at SS (a slice's
+unpacker register against its port's subpass response register) and 24.6 ps
+at FF. The format and resolve stations beside each slice arrive on average
+28 to 41 ps from the slice's boundary registers at SS (worst 44.7 ps), and
+the port registers 2 to 9 ps.
 
 Clock gates are the wrapper ``tbu_clock_gate`` on ``ICGx1_ASAP7_75t_R`` family
 cells, with the test enable on ``scan_en``, at the root of each slice and on

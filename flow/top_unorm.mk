@@ -49,6 +49,9 @@ $(UNORM_ABSTRACT_OUTPUTS) &: $(UNORM_ECO_RESULTS)/6_final.gds flow/top_unorm.mk 
 
 slice-unorm-abstract: $(UNORM_ABSTRACT_OUTPUTS)
 
+# The top's timing ECO repairs against these views too.
+$(TOP_STAMPS)/eco.sha256: $(UNORM_ABSTRACT_OUTPUTS)
+
 # ----------------------------------------------------------------------------
 # Top database and GDS
 # ----------------------------------------------------------------------------

@@ -5,8 +5,8 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/tbu_top/results/asap7/tbu_top/base/1_2_yosys.v"
-odb = "build/tbu_top/results/asap7/tbu_top/base/6_final.odb"
-gds = "build/tbu_top/results/asap7/tbu_top/base/6_final.gds"
+odb = "build/tbu_top/results/asap7/tbu_top/eco/6_final.odb"
+gds = "build/tbu_top/results/asap7/tbu_top/eco/6_final.gds"
 
 [[macro]]
 name = "tbu_slice"

@@ -9,4 +9,4 @@ related_clocks = [["clk", "aclk"]]
 # Another build is named with -D frozen=FOLDER.
 [vars]
 variant = "unorm"
-frozen = "build/tbu_top/results/asap7/tbu_top/base"
+frozen = "build/tbu_top/results/asap7/tbu_top/eco"

@@ -59,3 +59,60 @@ proc report_corners {stage} {
       [llength [dict get $pins slew]] [llength [dict get $pins capacitance]] [llength [dict get $pins fanout]]]
   }
 }
+
+# Slew at one clock pin at one corner, the worse of rise and fall, in the
+# library's time unit (ps)
+proc pin_slew {pin scene} {
+  sta::redirect_string_begin
+  report_slews -scenes $scene $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+    utl::error FLW 774 "no slew read for [get_full_name $pin]: $text"
+  }
+  expr {max($rise, $fall)}
+}
+
+# The clock pins of the top's own registers whose slew at one corner is
+# over a limit, as a dict of pin name to slew. Sign-off holds every such
+# pin to 60 ps at the typical corner. The tree's own buffers and the slices
+# are left out.
+proc clock_pins_over {scene limit} {
+  set nets {}
+  set tree_cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set tree_cells [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  set over {}
+  set checked 0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]
+          || [dict exists $tree_cells [$inst getName]]} {
+        continue
+      }
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set slew [pin_slew [get_pins $name] $scene]
+      incr checked
+      if {$slew > $limit} {
+        dict set over $name $slew
+      }
+    }
+  }
+  if {$checked == 0} {
+    utl::error FLW 775 "no clock pins found"
+  }
+  utl::info FLW 776 "clock pins at $scene: [dict size $over] of $checked over [format %.1f $limit] ps"
+  dict for {name slew} $over {
+    utl::info FLW 780 "  $name [format %.1f $slew] ps"
+  }
+  return $over
+}

@@ -103,6 +103,7 @@ check_placement
 # budgets of the built tree and the scan ports left out.
 extract_wires $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_corners after
+clock_pins_over typical $::env(TOP_ECO_CLOCK_SLEW_LIMIT)
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

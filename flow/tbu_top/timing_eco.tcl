@@ -107,6 +107,89 @@ foreach net [$block getNets] {
 # others keep their extracted parasitics.
 est::set_parasitics_src placement
 
+# ----------------------------------------------------------------------------
+# Clock pins over the slew limit
+# ----------------------------------------------------------------------------
+
+# A register fixed apart from the others of its leaf can sit at the far end
+# of a long leaf wire whose slew there is over the limit (T26: the port 0
+# reset synchronizer's second stage, 62.9 ps at the typical corner, fixed in
+# the top row 90 um from the rest of its leaf while its first stage is on
+# another leaf beside it). Such a pin moves to the nearest leaf buffer of
+# its clock, and both leaf nets are then rerouted. The pin's arrival changes
+# by the difference of the two leaves, which the repair below times.
+set clock_slew_target [expr {$::env(TOP_ECO_CLOCK_SLEW_LIMIT) * (1.0 - $::env(TOP_ECO_SLEW_MARGIN) / 100.0)}]
+set slow_clock_pins [clock_pins_over typical $clock_slew_target]
+
+proc pin_clocks {pin} {
+  set names {}
+  foreach clock [get_property [get_pins $pin] clocks] {
+    lappend names [get_name $clock]
+  }
+  lsort -unique $names
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list $x $y
+}
+
+set leaf_drivers {}
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+      lappend leaf_drivers $iterm
+    }
+  }
+}
+
+set moved_clock_nets {}
+dict for {name slew} $slow_clock_pins {
+  set slash [string last / $name]
+  set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  set net   [$iterm getNet]
+  if {[dict exists $clock_cells [$inst getName]]} {
+    utl::warn FLW 779 "clock pin $name, [format %.1f $slew] ps at typical: its cell drives a held clock net and stays"
+    continue
+  }
+  set clocks [pin_clocks $name]
+  lassign [iterm_xy $iterm] x y
+  set best ""
+  set best_distance ""
+  foreach driver $leaf_drivers {
+    set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    if {[pin_clocks $driver_name] ne $clocks} {
+      continue
+    }
+    lassign [iterm_xy $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || [$best getNet] eq $net} {
+    utl::warn FLW 777 "clock pin $name, [format %.1f $slew] ps at typical: no nearer leaf buffer of its clock"
+    continue
+  }
+  set new_net [$best getNet]
+  $net setDoNotTouch 0
+  $new_net setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $new_net
+  $net setDoNotTouch 1
+  $new_net setDoNotTouch 1
+  dict set moved_clock_nets [$net getName] 1
+  dict set moved_clock_nets [$new_net getName] 1
+  utl::info FLW 778 "clock pin $name, [format %.1f $slew] ps at typical: moved from [$net getName] to [$new_net getName], [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um from its driver"
+}
+
 repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN) -verbose
 
 # On a routed design, repair_timing takes every net that it changes from
@@ -150,6 +233,7 @@ repair_timing -hold -setup_margin 0 -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -ve
 rename design_is_routed ""
 rename design_is_routed_held design_is_routed
 report_corners repair
+clock_pins_over typical $clock_slew_target
 
 # ----------------------------------------------------------------------------
 # Legalization
@@ -227,7 +311,8 @@ utl::info FLW 764 "$added cells added, $resized resized, $swapped swapped in pla
 # ----------------------------------------------------------------------------
 
 # A net has changed when its pins changed or one of its cells was added,
-# resized or moved. The held clock nets must not be among them.
+# resized or moved. Of the held clock nets, only those whose pins moved to
+# another leaf above may be among them.
 set changed_nets 0
 set changed_net_names {}
 foreach net [$block getNets] {
@@ -248,7 +333,7 @@ foreach net [$block getNets] {
       && [lsort $pins] eq [dict get $pins_before $name]} {
     continue
   }
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $moved_clock_nets $name]} {
     utl::error FLW 765 "the ECO changed clock net $name at $touched"
   }
   incr changed_nets
