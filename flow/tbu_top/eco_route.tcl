@@ -26,6 +26,7 @@ set file [open $::env(RESULTS_DIR)/5_4_eco_nets.txt]
 set names [split [string trim [read $file]] "\n"]
 close $file
 set destroyed 0
+set created 0
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -34,18 +35,50 @@ foreach name $names {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      set inst  [$iterm getInst]
+      set mterm [[$iterm getMTerm] getName]
+      $iterm disconnect
+      [$inst findITerm $mterm] connect $net
+    }
+    continue
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    set inst  [$iterm getInst]
-    set mterm [[$iterm getMTerm] getName]
-    $iterm disconnect
+
+  # A net that the repair session created is unknown to the incremental
+  # router, which then leaves it without guides (all 161 new nets of T26E,
+  # which the detailed router left unrouted). It is made again here, so
+  # that the router sees it created.
+  if {[llength [$net getBTerms]] > 0} {
+    utl::error FLW 781 "new net $name has a port"
+  }
+  set sig_type [$net getSigType]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getInst] [[$iterm getMTerm] getName]
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $sig_type
+  foreach {inst mterm} $pins {
     [$inst findITerm $mterm] connect $net
   }
+  incr created
 }
-utl::info FLW 766 "[llength $names] changed nets, $destroyed of them had wires and lost them"
+utl::info FLW 766 "[llength $names] changed nets, $destroyed of them had wires and lost them, $created made again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+
+set unguided {}
+foreach name $names {
+  set net [$block findNet $name]
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided] > 0} {
+  utl::error FLW 782 "[llength $unguided] changed nets have no guides: [lrange $unguided 0 9]"
+}
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -87,7 +120,8 @@ while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   incr iteration
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
   utl::error FLW 770 "the ECO left unrouted nets"
 }
 
