@@ -84,18 +84,23 @@ views: slice-handoff slice-unorm-handoff top-handoff top-unorm-handoff
 
 # Every level to GDS, the sign-off command on each, then the project's own
 # checks, for the frozen build and then for the build with the rounding
-# ECO, and last the hand-off views of both. The slice's sign-off runs beside
-# the top's build. A failing step does not stop the later ones, and the
-# target fails at the end if any step failed.
+# ECO, and last the hand-off views of both. The slice's sign-off and the
+# late change's slice ECO, whose views the top's timing ECO reads, run
+# beside the top's build. A failing step does not stop the later ones, and
+# the target fails at the end if any step failed.
 SIGNOFF_SLICE_THREADS = 6
 
 signoff:
 	failed=""; \
-	$(MAKE) --no-print-directory slice-final || failed="$$failed slice-final"; \
+	$(MAKE) --no-print-directory slice-final slice-abstract || failed="$$failed slice-final"; \
 	mkdir -p build; \
 	signoff run signoff/tbu_slice.toml -j $(SIGNOFF_SLICE_THREADS) $(SIGNOFF_RECORD) > build/signoff_tbu_slice.log 2>&1 & \
 	slice_run=$$!; \
-	$(MAKE) --no-print-directory $(TOP_FINAL).gds || failed="$$failed top"; \
+	$(MAKE) --no-print-directory slice-unorm-abstract > build/slice_unorm_eco.log 2>&1 & \
+	unorm_run=$$!; \
+	$(MAKE) --no-print-directory top-final || failed="$$failed top"; \
+	wait $$unorm_run || failed="$$failed slice-unorm-eco"; \
+	$(MAKE) --no-print-directory $(TOP_FINAL).gds || failed="$$failed top-eco"; \
 	wait $$slice_run || failed="$$failed tbu_slice"; \
 	tail -3 build/signoff_tbu_slice.log; \
 	signoff run signoff/tbu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || failed="$$failed tbu_top"; \

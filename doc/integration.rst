@@ -157,7 +157,8 @@ folder                 database
 =====================  ==========================================================
 ``tbu_slice/``         frozen slice (``make slice-final``)
 ``tbu_slice_unorm/``   slice with the late change (``make slice-unorm-eco``)
-``tbu_top/``           routed top (``make top-final``), frozen slices
+``tbu_top/``           routed top after its timing ECO (``make top-eco``), frozen
+                       slices
 ``tbu_top_unorm/``     the same top with the changed slice (``make top-unorm``)
 =====================  ==========================================================
 

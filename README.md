@@ -92,10 +92,10 @@ floorplan check. It took 15 minutes on this machine.
 | `make slice-abstract` | the slice's LEF, Liberty per corner, netlist and insertion delays for the top |
 | `make eco-bench` | the late change's patches applied to a copy, its unit bench over every FP16 input, the top's bench and the rounding mutants |
 | `make slice-unorm-eco` | the late change as an ECO on the frozen routed slice into `build/tbu_slice_eco/` |
-| `make top-unorm` | the changed slice's views (`build/tbu_slice_eco/abstract/`) and the routed top with the changed slice's GDS, under `build/tbu_top/results/asap7/tbu_top/unorm/` (not yet run) |
+| `make top-unorm` | the changed slice's views (`build/tbu_slice_eco/abstract/`) and the routed top with the changed slice's GDS, under `build/tbu_top/results/asap7/tbu_top/unorm/` |
 | `make unmoved-share` | the share of the frozen slice's instances left in place by the ECO |
 | `make top-final` | top synthesis to GDS into `build/tbu_top/` (stages `top-place`, `top-cts`, `top-grt`, `top-route`) |
-| `make top-eco` | the scripted timing ECO on the routed top (slew, hold at three corners, setup), results under `build/tbu_top/results/asap7/tbu_top/eco/` |
+| `make top-eco` | the scripted timing ECO on the routed top: slew, setup and hold at SS, TT and FF with the frozen and the changed slice's views, clock pins over the slew limit moved to a nearer leaf, and the changed nets rerouted; results under `build/tbu_top/results/asap7/tbu_top/eco/`, the top that is signed off and handed off |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of slice and top, frozen and with the late change, with the slice budgets and the sign-off, flat timing and IR reports, into `build/views/` (`tbu_slice/`, `tbu_slice_unorm/`, `tbu_top/`, `tbu_top_unorm/`; one set each with `make slice-handoff`, `slice-unorm-handoff`, `top-handoff`, `top-unorm-handoff`) |
 | `make signoff` | every level to GDS, `signoff run` on each, then `make checks`, for the frozen build and then for the build with the rounding ECO (`signoff/tbu_slice_eco.toml`, `signoff/tbu_top_eco.toml`) |
 | `make checks` | the project's own checks: flat timing and port register skew, scan shift, four-state reset, design figures |
