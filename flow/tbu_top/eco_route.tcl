@@ -129,6 +129,14 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The extraction orders every net's wires into joined paths with stacked
+# vias, which the DEF writer and reader don't carry through unchanged (T26F:
+# 37,357 M2 minimum-area markers in sign-off's routing check, and two M2 jog
+# stubs drawn 6 nm short in the GDS). The database is therefore written
+# before it.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
@@ -138,6 +146,3 @@ check_placement
 extract_wires $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_corners after
 clock_pins_over typical $::env(TOP_ECO_CLOCK_SLEW_LIMIT)
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
