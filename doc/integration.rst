@@ -284,22 +284,19 @@ list, with these figures:
 =================================  ====================================  ============
 item                               figure                                run
 =================================  ====================================  ============
-setup at SS, ``func``              -7.8 ps on one endpoint               T26
-                                   (``u_slice7/wr_ready`` into a port 3
+routing, DRC and LVS of the top    50,443 routing and 39,846 DRC         T26F
+                                   markers, 2 wire shapes missing from
+                                   the GDS, on wires that an extraction
+                                   rewrote before the database was
+                                   written (fixed in the flow, T26G not
+                                   yet signed off)
+setup at SS with the changed       -1.7 ps on 5 endpoints                T26FU
+slice                              (``u_slice7/wr_ready`` into a port 3
                                    fragment head register)
-hold at TT and FF                  -1.0 ps and -9.1 ps                   T26
-slew over 320 ps                   6 pins at SS (worst 340 ps)           T26
-clock slew                         62.9 ps at TT on one pin (limit 60)   T26
-flat timing                        SS setup -0.9 ps, FF hold -9.1 ps     T26, S13
-port register pairs over 30 ps     2,867 at SS (worst 46.6 ps), none at  T26, S13
-                                   FF
-changed slice in the top           not built on T26 (T25U: SS setup      T25U
-                                   -48.3 ps)
 release record                     no release run yet                    none
 =================================  ====================================  ============
 
-These figures are from the routed top before its timing ECO stage. The
-stage's repair met setup, hold and slew at every corner on T26, and its
-routed result has no sign-off yet. The pair count is the project's own
-check, on clock arrivals without derate. Sign-off's port skew check
-(45.45 ps) passes.
+The top's timing, clocks, electrical and IR checks pass on T26F, and flat
+timing passes at SS and FF with the slice S13. The top's views come from
+the database after its timing ECO.
+
