@@ -88,7 +88,7 @@ The project needs these tools, which the machine provides:
 The test command is `.ci/run`, which runs `make ci`: the lock check, the
 testbench with its coverage and mutants at both levels, the slice flow
 through placement, the early sign-off runs of both levels and the slice
-floorplan check. It took 15 minutes on this machine.
+floorplan check. It took 32 to 43 minutes on this machine with a routing run beside it.
 
 | target | what it does |
 |---|---|
