@@ -284,19 +284,13 @@ list, with these figures:
 =================================  ====================================  ============
 item                               figure                                run
 =================================  ====================================  ============
-routing, DRC and LVS of the top    50,443 routing and 39,846 DRC         T26F
-                                   markers, 2 wire shapes missing from
-                                   the GDS, on wires that an extraction
-                                   rewrote before the database was
-                                   written (fixed in the flow, T26G not
-                                   yet signed off)
-setup at SS with the changed       -1.7 ps on 5 endpoints                T26FU
+setup at SS with the changed       -1.7 ps on 5 endpoints                T26GU
 slice                              (``u_slice7/wr_ready`` into a port 3
                                    fragment head register)
 release record                     no release run yet                    none
 =================================  ====================================  ============
 
-The top's timing, clocks, electrical and IR checks pass on T26F, and flat
-timing passes at SS and FF with the slice S13. The top's views come from
+The top's sign-off (T26G) passes every check but the release record, and
+flat timing passes at SS and FF with the slice S13. The top's views come from
 the database after its timing ECO.
 

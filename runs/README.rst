@@ -26,7 +26,9 @@ top_route_7). S13, U4 and T26 were built from an empty build folder on a
 new machine. T26E's row is the timing ECO stage's own figure after its
 repair, before its routing. T26F is the ECO stage again on T26, repaired
 with both slices' views, and T26FU the same top with the rounding ECO
-slice (record top_route_9).
+slice (record top_route_9). T26G is T26F's routing run again with the
+database written before the extraction, and T26GU the same top with the
+rounding ECO slice, of which only the slack was signed off.
 
 =====  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 run    level  stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC   die (um2)  record
@@ -79,5 +81,7 @@ T26    top    GDS, sign-off       -7.8      -0.01     -9.1       0         pass 
 T26E   top    ECO repair          +8.4      0.00      +5.0       n/a       n/a   149,212    top_route_8
 T26F   top    ECO, sign-off       +4.9      0.00      +5.1       n/a       fail  149,212    top_route_9
 T26FU  top    unorm, slack only   -1.7      -0.004    +5.1       n/a       n/a   149,212    top_route_9
+T26G   top    ECO, sign-off       +4.9      0.00      +5.1       n/a       pass  149,212    top_route_9
+T26GU  top    unorm, slack only   -1.7      -0.004    +5.1       n/a       n/a   149,212    top_route_9
 =====  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 

@@ -1,6 +1,6 @@
-========================================================================
- Run T26F: the top's timing ECO with both slices, routed and signed off
-========================================================================
+=======================================================================
+ Runs T26F and T26G: the top's timing ECO with both slices, signed off
+=======================================================================
 
 1  What was run
 ===============
@@ -180,10 +180,35 @@ database by then.
 5  What stays open
 ==================
 
-* T26G, the routing session run again with the database written before
-  the extraction, its finish and its sign-off, and then T26GU with the
-  changed slice.
+* The whole sign-off of T26GU, with its flat timing and IR checks.
 * The changed slice's setup at SS (T26FU -1.7 ps). One repair for both
   slices needs more than 5 ps of margin at the slow corner, or a second
   repair pass on the routed top.
 * The release run from a clean checkout and its record rows.
+
+6  Run T26G
+===========
+
+T26G is the routing session of section 2.4 run again on the same repair
+database, with the database written before the extraction. The router's
+figures and the stage's own report are those of T26F (0 violations; setup
++4.5 ps SS and -1.7 ps with the changed slice at the stage's report). A
+DEF dump of its database keeps the router's form of the wires that T26F
+had rewritten (``aclk_delay_10_net``, ``u_port2/u_frag_buffer/_0267_``).
+
+``signoff run signoff/tbu_top.toml -j 13`` on T26G ended ``SIGNOFF OPEN
+tbu_top (not signed off): 29 passed; open: record``. Routing, DRC and LVS
+pass again, and every figure of section 3 is the same as T26F's. The DRC
+deck ran on 313 of the die's 1,564 windows, as sign-off chooses, and did
+not judge 117,271 markers in 20 rules that stock blocks break too. The run
+took 59 minutes. Flat timing on T26G's netlists and SPEF gives the
+figures of section 4 again. A slack-only run with the changed slice
+(``--only slack``) gives T26GU setup -1.7 ps at SS on the same 5
+endpoints. The whole sign-off of T26GU was not run.
+
+The design figures (``make design-figures``) pass on T26G: SLVT 1.8% of
+the top's cells (766 of 43,058) and 0.3% of the whole design, IR drop
+summed with the slice 2.066% on VDD and 2.114% on VSS against 3%.
+
+The record item stays open until a release run from a clean checkout
+writes its rows.
