@@ -18,15 +18,18 @@ TOP_ECO_FINAL   = $(TOP_ECO_RESULTS)/6_final
 # through the late change.
 TOP_SIGNOFF_RESULTS = $(TOP_ECO_RESULTS)
 
-# The repair aims 5 ps and 5% past each limit. That covers the reroute of
-# the changed nets and the gap between the stage's session of all corners and
-# sign-off's one corner a session, whose port budgets count from a register
-# chosen per corner (up to 1.8 ps of hold on T19).
+# The repair aims 5% past each electrical limit and 5 ps past hold. That
+# covers the gap between the stage's session of all corners and sign-off's
+# one corner a session, whose port budgets count from a register chosen per
+# corner (up to 1.8 ps of hold on T19). Setup aims 12 ps past, because the
+# reroute of the changed nets took 7.4 ps from a path that the repair had
+# left at +5.7 ps (T26GU, u_slice7/wr_ready into the port 3 fragment buffer,
+# -1.7 ps at sign-off).
 TOP_ECO_SETTINGS = TOP_ECO_DB=$(TOP_ECO_START) \
                    TOP_ECO_SPEF=$(TOP_ECO_SPEF) \
                    TOP_ECO_SLEW_MARGIN=5 \
                    TOP_ECO_CAP_MARGIN=5 \
-                   TOP_ECO_SETUP_MARGIN=5 \
+                   TOP_ECO_SETUP_MARGIN=12 \
                    TOP_ECO_HOLD_MARGIN=5 \
                    TOP_ECO_CLOCK_SLEW_LIMIT=60 \
                    TOP_ECO_TNS_END_PERCENT=100 \
