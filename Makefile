@@ -36,6 +36,37 @@ include model/model.mk
 include checks/checks.mk
 include flow/handoff.mk
 
+# The whole sign-off runs two makes side by side, and both check the
+# slice's stamps. Each make therefore writes a stamp through a temporary
+# file of its own; with the one name of the stage files, one make removed
+# the file that the other was about to move, and the top's build stopped.
+# The stamp macros are redefined here rather than in the stage files,
+# because those files are inputs of every stage and an edit would run
+# each stage again.
+define slice_stamp
+	@mkdir -p $(SLICE_STAMPS)
+	@new=$@.$$$$; \
+	for file in $(1); do \
+	  case " $(SLICE_SETTINGS) " in \
+	    *" $$file "*) printf '%s  %s\n' "$$($(call slice_section,$(2)) $$file | sha256sum | cut -c1-64)" $$file ;; \
+	    *) sha256sum $$file ;; \
+	  esac; \
+	done > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
+endef
+
+define top_stamp
+	@mkdir -p $(TOP_STAMPS)
+	@new=$@.$$$$; \
+	for file in $(1); do \
+	  case " $(TOP_SETTINGS) " in \
+	    *" $$file "*) printf '%s  %s\n' "$$($(call top_section,$(2)) $$file | sha256sum | cut -c1-64)" $$file ;; \
+	    *) sha256sum $$file ;; \
+	  esac; \
+	done > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
+endef
+
 # ----------------------------------------------------------------------------
 # Checks of every landing
 # ----------------------------------------------------------------------------
