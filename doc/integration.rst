@@ -281,16 +281,16 @@ and 0.232% in the slice, 2.06% and 2.11% summed.
 The design is not signed off. The open items stand in the project's pending
 list, with these figures:
 
-=================================  ====================================  ============
-item                               figure                                run
-=================================  ====================================  ============
-setup at SS with the changed       -1.7 ps on 5 endpoints                T26GU
-slice                              (``u_slice7/wr_ready`` into a port 3
-                                   fragment head register)
-release record                     no release run yet                    none
-=================================  ====================================  ============
+==================  ===============================================  ============
+item                figure                                           run
+==================  ===============================================  ============
+release record      no release run has completed since the ECO       C5 under way
+                    stages were added
+==================  ===============================================  ============
 
-The top's sign-off (T26G) passes every check but the release record, and
-flat timing passes at SS and FF with the slice S13. The top's views come from
+The top's sign-off passes every check but the release record, with the
+frozen slice (T26H) and with the changed slice (T26HU, where the levels
+check also follows the slice's record). Flat timing passes at SS and FF
+with both builds. The top's views come from
 the database after its timing ECO.
 

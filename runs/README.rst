@@ -28,7 +28,9 @@ repair, before its routing. T26F is the ECO stage again on T26, repaired
 with both slices' views, and T26FU the same top with the rounding ECO
 slice (record top_route_9). T26G is T26F's routing run again with the
 database written before the extraction, and T26GU the same top with the
-rounding ECO slice, of which only the slack was signed off.
+rounding ECO slice, of which only the slack was signed off. T26H is the
+ECO stage again on T26 with a setup margin of 12 ps, and T26HU the same top
+with the rounding ECO slice (record top_route_10).
 
 =====  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 run    level  stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC   die (um2)  record
@@ -83,5 +85,7 @@ T26F   top    ECO, sign-off       +4.9      0.00      +5.1       n/a       fail 
 T26FU  top    unorm, slack only   -1.7      -0.004    +5.1       n/a       n/a   149,212    top_route_9
 T26G   top    ECO, sign-off       +4.9      0.00      +5.1       n/a       pass  149,212    top_route_9
 T26GU  top    unorm, slack only   -1.7      -0.004    +5.1       n/a       n/a   149,212    top_route_9
+T26H   top    ECO, sign-off       +9.5      0.00      +5.1       n/a       pass  149,212    top_route_10
+T26HU  top    unorm, sign-off     +4.3      0.00      +5.1       n/a       pass  149,212    top_route_10
 =====  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 

@@ -70,3 +70,40 @@ It is the first such run to complete: the slice's sign-off passed (28
 passed), the top was built to GDS (run T19), its views were written, its
 sign-off ran in full and ``make checks`` ran. Both levels' figures were
 written to ``runs/signoff.csv``. Its results are in record top_route_4.
+
+6  Run C5
+=========
+
+Run C5 is ``make signoff SIGNOFF_RECORD=--record`` on a fresh clone of
+commit ``5158345`` with an empty ``build/`` folder, started at 14:44. The
+slice was rebuilt from synthesis to GDS in about 90 minutes beside the
+top's ECO routing, and its routed database and netlist are byte for byte
+those of run S13. Its whole sign-off run passed::
+
+    SIGNOFF PASS tbu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+The top's build then stopped at once:
+
+.. code-block:: text
+
+   mv: cannot stat 'build/tbu_slice/stamps/synth.sha256.new': No such file or directory
+   make[1]: *** [flow/slice.mk:77: build/tbu_slice/stamps/synth.sha256] Error 1
+
+The whole sign-off runs the top's build and the slice's rounding ECO as two
+makes side by side, and both check the slice's stage stamps first. Both
+wrote the stamp's temporary file under one name, one make found the stamp
+unchanged and removed that file, and the other then failed to move it.
+Each make now writes a temporary file of its own (commit ``c2ec617``). Two
+makes checking the same stamp five times over gave no error and left the
+stamp unchanged.
+
+The make was stopped while the slice's rounding ECO went on to its end. The
+clone was brought to ``c2ec617``, whose stage inputs are those of
+``5158345``, and ``make top-final`` was started in the same folder to build
+the top. ``make signoff SIGNOFF_RECORD=--record`` is to be started again in
+that folder once the top is built; it finds the built stages current by
+their content stamps, as in run C4, and runs the rest: the top's timing
+ECO, every sign-off run, the project's checks and the views. The run takes
+longer than one working session on this machine, so it is not finished
+here.

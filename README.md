@@ -22,19 +22,20 @@ place (runs U2 to U4), and its own sign-off passes every check but the
 record that a release run writes.
 
 The top is routed as run T26 and then taken through its scripted timing ECO
-(records top_route_8 and top_route_9). The ECO repairs with the views of
+(records top_route_8 to top_route_10). The ECO repairs with the views of
 both the frozen and the changed slice, so that one routed top serves both
-builds, and moves a clock pin that was over the slew limit to a nearer
-leaf. Its result, run T26G, gives `SIGNOFF OPEN` with every check passed
-but the record that only a release run writes: setup +4.9 ps SS, hold +5.1
-ps FF, clocks, electrical, IR drop, routing, DRC and LVS. Flat timing passes
-at SS and FF. An earlier routing of the same repair (T26F) had failed
-routing, DRC and LVS because its database was written after an extraction
-that rewrites the wires. With the changed slice, setup at SS misses by 1.7
-ps on 5 endpoints (T26GU), so the ECO build is not signed off. No release
-run has been made. `signoff/pending` lists every open item with its figure.
+builds, aims setup 12 ps past the limit to cover the reroute of the changed
+nets, and moves a clock pin that was over the slew limit to a nearer leaf.
+Its result, run T26H, gives `SIGNOFF OPEN` with every check passed but the
+record that only a release run writes: setup +9.5 ps SS, hold +5.1 ps FF,
+clocks, electrical, IR drop, routing, DRC and LVS. With the changed slice
+(T26HU) every check passes as well but the record and the levels check,
+which follows the slice's record (setup +4.3 ps SS). Flat timing passes at
+SS and FF for both builds. A release run from an empty build folder (C5)
+has built and signed off the slice, with the same result as S13, and is
+not finished. `signoff/pending` lists every open item with its figure.
 
-![Top, routed, run T26G](runs/tbu_top_routed.png)
+![Top, routed, run T26H](runs/tbu_top_routed.png)
 
 ## Targets and results
 
@@ -46,9 +47,9 @@ view with a 10% derate, so those figures are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 909 ps, setup and hold at SS and FF, both modes | func setup +6.1 ps SS, +89.8 ps TT, +134.0 ps FF; hold +24.5 ps SS, +6.1 ps FF; shift setup +9.10 ns SS | S10 sign-off (`SIGNOFF PASS`) |
-| core clock, top | 909 ps at each level and flat | routed sign-off after the ECO: func setup +4.9 ps SS, +101.6 ps TT, +152.0 ps FF; hold +21.2 ps SS, +12.5 ps TT, +5.1 ps FF; shift setup +7.09 ns SS; with the changed slice, setup -1.7 ps SS on 5 endpoints | T26G, T26GU sign-off |
-| slew, load, fanout | within the cell limits (slew 320 ps) | slice pass; top 0 pins over (worst 302.2 ps at SS); load pass | S13, T26G sign-off |
-| flat timing | 909 ps across both levels | SS setup +4.9 ps, hold +21.2 ps; FF setup +152.0 ps, hold +5.1 ps; with the changed slice not run | T26G with the S13 slice, `make flat-timing` |
+| core clock, top | 909 ps at each level and flat | routed sign-off after the ECO: func setup +9.5 ps SS, +104.5 ps TT, +153.7 ps FF; hold +21.2 ps SS, +12.5 ps TT, +5.1 ps FF; shift setup +7.09 ns SS; with the changed slice setup +4.3 ps SS, hold the same | T26H, T26HU sign-off |
+| slew, load, fanout | within the cell limits (slew 320 ps) | slice pass; top 0 pins over (worst 302.2 ps at SS); load pass | S13, T26H sign-off |
+| flat timing | 909 ps across both levels | frozen build: SS setup +7.9 ps, hold +21.2 ps; FF setup +153.7 ps, hold +5.1 ps; with the changed slice: SS setup +7.6 ps, hold +21.2 ps; FF setup +153.7 ps, hold +5.1 ps | T26H with S13, T26HU with U4, `make flat-timing` |
 | write throughput | 4 quad-attachment writes a cycle | 4.000 (both workload shapes) | bench `+test=workload`, `+test=workload_lighting` |
 | subpass read latency | at most 8 cycles | 6 cycles | bench `+test=subpass` |
 | resolve of one tile | 256 cycles | 256 cycles | bench `+test=resolve` |
@@ -58,20 +59,20 @@ view with a 10% derate, so those figures are estimates.
 | slice utilization | 52% | 51.95% binding (scan netlist plus SRAMs), 53.5% routed | S8, S9 sign-off |
 | slice outline | aspect ratio at most 1.5 | 107.136 x 105.570 um (11,310 um2), 1.02, frozen | S8 |
 | slice size | about 22,000 cells | 23,812 placed cells, 2,217 flops, 8 SRAMs | S9 |
-| top size | about 17,000 cells (estimate corrected to 35,000) | 31,116 synthesized, 43,058 placed cells with clock tree and repair buffers | T26G sign-off |
+| top size | about 17,000 cells (estimate corrected to 35,000) | 31,116 synthesized, 43,058 placed cells with clock tree and repair buffers | T26H sign-off |
 | channels between slices | at most 12 um | 6.048 um, die 910.44 x 163.89 um | T7 |
 | reserved M6 tracks | every third track free in the slice | 0 of 699 slice M6 shapes on the 550 reserved tracks | S9 |
-| SLVT share | at most 35% of cells | slice 0%, top 1.8% routed, whole design 0.3% | T26G, `make design-figures` |
-| routing, top | no overflow, no violations | CUGR left 1,168 of wire overflow; router 0 violations after detailed routing and after the ECO; sign-off's routing check passes | T26, T26G |
+| SLVT share | at most 35% of cells | slice 0%, top 1.8% routed, whole design 0.3% | T26HU, T26G, `make design-figures` |
+| routing, top | no overflow, no violations | CUGR left 1,168 of wire overflow; router 0 violations after detailed routing and after the ECO; sign-off's routing check passes | T26, T26H |
 | slice clock | SRAM clock pins balanced with their flops | -25.0 to +28.7 ps at SS, skew 19.3 ps, insertion 245.2 ps SS, 146.7 ps FF | S9 |
-| port register skew | top and slice registers within 30 ps at FF, 50 ps at SS (specification, clock tree section) | sign-off's port skew passes (37.3 ps SS against 45.45 ps); own pair check on clock arrivals without derate: worst 46.5 ps at SS, 24.5 ps at FF, no pair over | T26G sign-off, `make flat-timing` |
-| clock pin slew, top | at most 60 ps at TT (sign-off's limit) | 54.7 ps; 62.9 ps on one pin before the ECO moved it to a nearer leaf | T26G, T26 sign-off |
-| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.233% VDD, 0.232% VSS; top 1.83% VDD, 1.88% VSS (13.2 mV, pass); summed 2.066% and 2.114% | S13, T26G sign-off |
-| DRC, LVS | clean | slice DRC 0, LVS pass; top DRC and LVS pass | S13, T26G sign-off |
+| port register skew | top and slice registers within 30 ps at FF, 50 ps at SS (specification, clock tree section) | sign-off's port skew passes (37.3 ps SS against 45.45 ps); own pair check on clock arrivals without derate: worst 46.5 ps at SS, 24.5 ps at FF (47.7 and 25.1 ps with the changed slice), no pair over | T26H, T26HU sign-off, `make flat-timing` |
+| clock pin slew, top | at most 60 ps at TT (sign-off's limit) | 54.7 ps; 62.9 ps on one pin before the ECO moved it to a nearer leaf | T26H, T26 sign-off |
+| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.233% VDD, 0.232% VSS; top 1.83% VDD, 1.88% VSS (13.2 mV, pass); summed 2.066% and 2.114%; with the changed slice top 1.88% and 1.93%, summed 2.115% and 2.164% | S13, T26H sign-off; T26G, T26HU `make design-figures` |
+| DRC, LVS | clean | slice DRC 0, LVS pass; top DRC and LVS pass in both builds | S13, T26H, T26HU sign-off |
 | coverage | 90% of lines and branches | top 99.84% and 99.65%, slice 99.64% and 99.28% | `make bench` in CI |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, the bypass of `u_south_reset_sync` caught by `+test=reset_core`; slice 30 of 30 and 20 of 20 with its own testbench, which counts SRAM enables and gated clock edges, 27 and 15 by the top's alone (specification, section 12.1) | `make bench` in CI |
-| scan shift | every chain | 20 chains pass on the signed-off slice with the routed top | `make scan-shift` on T26F |
-| four-state reset | no control output unknown after each reset | pass for each reset alone and both, on the signed-off slice with the routed top | `make reset-four-state` on T26F |
+| scan shift | every chain | 20 chains pass on the signed-off slice with the routed top, and on the changed slice with T26HU | `make scan-shift` on T26F and T26HU |
+| four-state reset | no control output unknown after each reset | pass for each reset alone and both, on both builds | `make reset-four-state` on T26F and T26HU |
 
 ## Using the repository
 
