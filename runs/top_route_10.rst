@@ -131,7 +131,9 @@ The worst setup path at SS runs from ``resolve_ready`` into the collector's
 setup +153.7 ps and hold +5.1 ps. Across the boundary at SS, top to slice
 reads +10.3 ps setup and +87.9 ps hold, slice to top +23.2 ps setup and
 +100.8 ps hold. The worst port register pair is 46.5 ps at SS (limit 50)
-and 24.5 ps at FF (limit 30).
+and 24.5 ps at FF (limit 30). ``make scan-shift`` passes through all 20
+chains and ``make reset-four-state`` passes for each reset alone and both
+on T26H's netlist with S13.
 
 7  What stays open
 ==================

@@ -71,8 +71,8 @@ view with a 10% derate, so those figures are estimates.
 | DRC, LVS | clean | slice DRC 0, LVS pass; top DRC and LVS pass in both builds | S13, T26H, T26HU sign-off |
 | coverage | 90% of lines and branches | top 99.84% and 99.65%, slice 99.64% and 99.28% | `make bench` in CI |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, the bypass of `u_south_reset_sync` caught by `+test=reset_core`; slice 30 of 30 and 20 of 20 with its own testbench, which counts SRAM enables and gated clock edges, 27 and 15 by the top's alone (specification, section 12.1) | `make bench` in CI |
-| scan shift | every chain | 20 chains pass on the signed-off slice with the routed top, and on the changed slice with T26HU | `make scan-shift` on T26F and T26HU |
-| four-state reset | no control output unknown after each reset | pass for each reset alone and both, on both builds | `make reset-four-state` on T26F and T26HU |
+| scan shift | every chain | 20 chains pass on the signed-off slice with the routed top, and on the changed slice with T26HU | `make scan-shift` on T26H and T26HU |
+| four-state reset | no control output unknown after each reset | pass for each reset alone and both, on both builds | `make reset-four-state` on T26H and T26HU |
 
 ## Using the repository
 
@@ -87,7 +87,7 @@ The project needs these tools, which the machine provides:
 The test command is `.ci/run`, which runs `make ci`: the lock check, the
 testbench with its coverage and mutants at both levels, the slice flow
 through placement, the early sign-off runs of both levels and the slice
-floorplan check. It took 32 to 43 minutes on this machine with a routing run beside it.
+floorplan check. It took 32 to 46 minutes on this machine with routing or sign-off runs beside it (46 minutes on c2ec617).
 
 | target | what it does |
 |---|---|
