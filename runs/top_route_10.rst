@@ -135,6 +135,13 @@ and 24.5 ps at FF (limit 30). ``make scan-shift`` passes through all 20
 chains and ``make reset-four-state`` passes for each reset alone and both
 on T26H's netlist with S13.
 
+``make top-handoff`` (6 minutes) and ``make top-unorm-handoff`` (7
+minutes) then wrote the hand-off sets of T26H and T26HU into
+``build/views/tbu_top/`` and ``build/views/tbu_top_unorm/``: GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, and the
+sign-off, flat timing and design-figure reports. The unorm set is built
+for the first time.
+
 7  What stays open
 ==================
 
