@@ -114,12 +114,23 @@ views: slice-handoff slice-unorm-handoff top-handoff top-unorm-handoff
 # ----------------------------------------------------------------------------
 
 # Every level to GDS, the sign-off command on each, then the project's own
-# checks, for the frozen build and then for the build with the rounding
-# ECO, and last the hand-off views of both. The slice's sign-off and the
-# late change's slice ECO, whose views the top's timing ECO reads, run
-# beside the top's build. A failing step does not stop the later ones, and
-# the target fails at the end if any step failed.
-SIGNOFF_SLICE_THREADS = 6
+# checks, for the frozen build and for the build with the rounding ECO, and
+# last the hand-off views of both. Steps that do not depend on each other
+# run side by side, and their logs go to build/:
+#   1. the slice and its views;
+#   2. the slice's sign-off and the late change's slice ECO (whose views the
+#      top's timing ECO reads) beside the top's build to routed GDS;
+#   3. the ECO slice's sign-off beside the top's timing ECO;
+#   4. the top's sign-off beside the unorm top's build and sign-off;
+#   5. the project's checks of both builds side by side; 6. the views.
+# Runs side by side may write runs/signoff.csv (SIGNOFF_RECORD=--record):
+# the sign-off command locks the file while it writes its rows. A slice's
+# sign-off beside a route (12 threads) gets 3 threads, so that the two fit
+# the machine's 15 cores; the two top sign-offs get 7 each. A failing step
+# does not stop the later ones, and the target fails at the end if any
+# step failed.
+SIGNOFF_SLICE_THREADS = 3
+SIGNOFF_PAIR_THREADS  = 7
 
 signoff:
 	failed=""; \
@@ -131,16 +142,24 @@ signoff:
 	unorm_run=$$!; \
 	$(MAKE) --no-print-directory top-final || failed="$$failed top"; \
 	wait $$unorm_run || failed="$$failed slice-unorm-eco"; \
-	$(MAKE) --no-print-directory $(TOP_FINAL).gds || failed="$$failed top-eco"; \
 	wait $$slice_run || failed="$$failed tbu_slice"; \
 	tail -3 build/signoff_tbu_slice.log; \
-	signoff run signoff/tbu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || failed="$$failed tbu_top"; \
-	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory slice-unorm-eco top-unorm || failed="$$failed unorm"; \
-	signoff run signoff/tbu_slice_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/tbu_slice-base \
-	  || failed="$$failed tbu_slice-base"; \
-	signoff run signoff/tbu_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/tbu_top-unorm \
+	signoff run signoff/tbu_slice_eco.toml -j $(SIGNOFF_SLICE_THREADS) $(SIGNOFF_RECORD) --out build/signoff/tbu_slice-base \
+	  > build/signoff_tbu_slice-base.log 2>&1 & \
+	slice_base_run=$$!; \
+	$(MAKE) --no-print-directory $(TOP_FINAL).gds || failed="$$failed top-eco"; \
+	wait $$slice_base_run || failed="$$failed tbu_slice-base"; \
+	tail -3 build/signoff_tbu_slice-base.log; \
+	signoff run signoff/tbu_top.toml -j $(SIGNOFF_PAIR_THREADS) $(SIGNOFF_RECORD) > build/signoff_tbu_top.log 2>&1 & \
+	top_run=$$!; \
+	$(MAKE) --no-print-directory top-unorm || failed="$$failed top-unorm"; \
+	signoff run signoff/tbu_top_eco.toml -j $(SIGNOFF_PAIR_THREADS) $(SIGNOFF_RECORD) --out build/signoff/tbu_top-unorm \
 	  || failed="$$failed tbu_top-unorm"; \
+	wait $$top_run || failed="$$failed tbu_top"; \
+	tail -3 build/signoff_tbu_top.log; \
+	$(MAKE) --no-print-directory $(CHECK_CELL_MODELS) || failed="$$failed check-models"; \
+	$(MAKE) --no-print-directory -k checks > build/checks_final.log 2>&1 & \
+	checks_run=$$!; \
 	$(MAKE) --no-print-directory -k checks CHECK_RUN=unorm \
 	  CHECK_SLICE_NETLIST=build/signoff/tbu_slice-base/layout/final.v \
 	  CHECK_SLICE_SPEF='build/signoff/tbu_slice-base/parasitics/$$$$corner.spef' \
@@ -149,6 +168,8 @@ signoff:
 	  CHECK_TOP_SPEF='build/signoff/tbu_top-unorm/parasitics/$$$$corner.spef' \
 	  CHECK_TOP_DB=$(TOP_UNORM_RESULTS)/6_final.odb CHECK_TOP_REPORT=build/signoff/tbu_top-unorm/report.json \
 	  || failed="$$failed checks-unorm"; \
+	wait $$checks_run || failed="$$failed checks"; \
+	grep -E '^[a-z_]+( [A-Za-z]+)?: (PASS|FAIL)' build/checks_final.log || true; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
