@@ -14,6 +14,22 @@ tbu_slice,setup_slack_ns,0.006132
 tbu_slice,synth_cells,22674
 tbu_slice,timed_endpoints,10192
 tbu_slice,wire_length_um,135151
+tbu_slice-base,bench_quad_writes_per_cycle,4
+tbu_slice-base,bench_resolve_cycles,256
+tbu_slice-base,bench_subpass_latency_cycles,6
+tbu_slice-base,cell_area_um2,3192.06
+tbu_slice-base,core_area_um2,10855.6
+tbu_slice-base,die_area_um2,11310.3
+tbu_slice-base,excepted_endpoints,0
+tbu_slice-base,exceptions,2
+tbu_slice-base,frozen_cells_displaced_pct,0.377961
+tbu_slice-base,hold_slack_ns,0.007314
+tbu_slice-base,period_ns,0.909
+tbu_slice-base,power_mw,29.2426
+tbu_slice-base,setup_slack_ns,0.004604
+tbu_slice-base,synth_cells,24112
+tbu_slice-base,timed_endpoints,10192
+tbu_slice-base,wire_length_um,149084
 tbu_top,bench_quad_writes_per_cycle,4
 tbu_top,bench_resolve_cycles,256
 tbu_top,bench_subpass_latency_cycles,6
