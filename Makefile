@@ -9,8 +9,11 @@ export TMPDIR := /tmp
 SIGNOFF_OUT     = build/signoff
 SIGNOFF_THREADS = 8
 
-# A release run from a clean checkout records its verdicts in runs/signoff.csv
-# with SIGNOFF_RECORD=--record.
+# SIGNOFF_RECORD=--record writes each run's figures to runs/signoff.csv, to
+# be committed. A release run from a clean checkout uses
+# SIGNOFF_RECORD=--release: the release bars, nothing open, and its figures
+# compared with the committed rows (the sign-off command refuses to record
+# in a release run).
 SIGNOFF_RECORD  =
 
 SLICE_FINAL = build/tbu_slice/results/asap7/tbu_slice/base/6_final

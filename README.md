@@ -100,7 +100,7 @@ floorplan check. It took 32 to 46 minutes on this machine with routing or sign-o
 | `make top-final` | top synthesis to GDS into `build/tbu_top/` (stages `top-place`, `top-cts`, `top-grt`, `top-route`) |
 | `make top-eco` | the scripted timing ECO on the routed top: slew, setup and hold at SS, TT and FF with the frozen and the changed slice's views, clock pins over the slew limit moved to a nearer leaf, and the changed nets rerouted; results under `build/tbu_top/results/asap7/tbu_top/eco/`, the top that is signed off and handed off |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of slice and top, frozen and with the late change, with the slice budgets and the sign-off, flat timing and IR reports, into `build/views/` (`tbu_slice/`, `tbu_slice_unorm/`, `tbu_top/`, `tbu_top_unorm/`; one set each with `make slice-handoff`, `slice-unorm-handoff`, `top-handoff`, `top-unorm-handoff`) |
-| `make signoff` | every level to GDS, `signoff run` on each, then `make checks`, for the frozen build and then for the build with the rounding ECO (`signoff/tbu_slice_eco.toml`, `signoff/tbu_top_eco.toml`) |
+| `make signoff` | every level to GDS, `signoff run` on each, then `make checks`, for the frozen build and for the build with the rounding ECO (`signoff/tbu_slice_eco.toml`, `signoff/tbu_top_eco.toml`), independent steps side by side, then the views. `SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv`; a release run from a clean checkout is `make signoff SIGNOFF_RECORD=--release`, which compares its figures with the committed rows |
 | `make checks` | the project's own checks: flat timing and port register skew, scan shift, four-state reset, design figures |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` at both levels |
 | `make early` | `signoff run --early` on the placed slice and the synthesized top |
