@@ -107,3 +107,104 @@ their content stamps, as in run C4, and runs the rest: the top's timing
 ECO, every sign-off run, the project's checks and the views. The run takes
 longer than one working session on this machine, so it is not finished
 here.
+
+7  Run C5, continued: the top's build and the record rows
+==========================================================
+
+``make signoff`` now runs the steps that do not depend on each other side
+by side (commit ``d1b1f77``): the changed slice's sign-off beside the
+top's timing ECO, the top's and the unorm top's sign-offs together, and
+the checks of both builds together. Run one after another, the steps took
+longer than one working session.
+
+A release run cannot write its own record. ``signoff run --record
+--release`` stops at once with::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The rows of ``runs/signoff.csv`` are therefore written by ``--record`` runs
+on the working build, whose databases are the ones that the clean clone
+rebuilds. The clean clone then runs ``make signoff
+SIGNOFF_RECORD=--release`` and compares its figures with those rows (commit
+``2bf6cc8``).
+
+7.1  Record runs on the working build
+-------------------------------------
+
+``tbu_slice-base`` (U4), ``signoff run signoff/tbu_slice_eco.toml -j 3
+--record``, 62 minutes::
+
+    SIGNOFF PASS tbu_slice-base: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +4.6 ps and hold +7.3 ps (worst of SS and FF). 0.378% of the frozen
+slice's cells were displaced. The rows are in commit ``748fc9f``.
+
+``tbu_top`` (T26H), ``signoff run signoff/tbu_top.toml -j 3 --record``, 202
+minutes beside the clone's routing:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tbu_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+   fail tbu_slice: no run of its own has judged this GDS
+
+The levels check failed because the working build's slice sign-off folder
+had been emptied: a slice sign-off started there by mistake was stopped
+part way. The slice's sign-off was run again on the working build. Every
+other check passed with the figures of T26H:
+
+==========================  ===========  ===========  ===========
+check                       SS           TT           FF
+==========================  ===========  ===========  ===========
+func setup                  +9.5 ps      +104.5 ps    +153.7 ps
+func hold                   +21.2 ps     +12.5 ps     +5.1 ps
+shift setup                 +7.09 ns     +7.21 ns     +7.26 ns
+port skew, clk (limit 45.45 ps)  37.3 ps   29.9 ps      25.9 ps
+==========================  ===========  ===========  ===========
+
+Clock pin slew 54.7 ps (limit 60 ps), 0 pins over the slew limit (worst
+302.2 ps), DRC 0 on 313 windows, LVS pass. The 16 figures were written to
+``runs/signoff.csv``: 31,116 synthesized cells, 718,581 um of wire,
+27.324 mW.
+
+The run's IR drop is 0.697% on VDD (4.88 mV) and 0.562% on VSS. T26H's
+sign-off run gave 1.83% and 1.88% on the same layout and feed points. This
+run's power check reports 27.32 mW over a workload of 1,245 ns, with the
+slices counted at 0 mW. T19's run reported 251.9 mW. The cause of the
+difference has not been found. The release run's record check compares
+``power_mw`` within 2%, so it will show whether the figure repeats. Until
+then, the top's IR figures from sign-off are not a settled result.
+
+``tbu_top-unorm`` (T26HU), ``signoff run signoff/tbu_top_eco.toml -j 6
+--record``, was started at 01:23, after the clone's ECO routing. It had not
+finished when this record was written, so ``runs/signoff.csv`` still has
+no ``tbu_top-unorm`` row.
+
+7.2  The clean clone
+--------------------
+
+- The slice's sign-off with ``--release`` compared its figures with the S13
+  rows and passed::
+
+    SIGNOFF PASS tbu_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+- The top's detailed route ran again from the global route. At the
+  session's start, 5_route.odb was missing, so the last session's run had
+  not finished. The first new attempt (75 minutes, 22.6 GB peak) was
+  killed by the kernel's out-of-memory killer as it wrote its database.
+  Two top record runs of about 12 GB each were running beside it. The
+  second attempt ran beside one top sign-off and finished in 69 minutes.
+  The routed top's DEF is byte for byte that of T26. The databases differ
+  in 4,848 bytes that the DEF does not carry.
+- ``make top-eco`` then ran the top's timing ECO in 93 minutes. Its
+  ``6_final.def`` and ``6_final.v`` are byte for byte those of T26H.
+- ``make top-unorm`` built the unorm top in the clone.
+
+Not run yet in the clone:
+
+- the sign-offs of ``tbu_slice-base``, ``tbu_top`` and ``tbu_top-unorm``
+  with ``--release``;
+- the project's checks;
+- the views.
+
+``make signoff SIGNOFF_RECORD=--release`` in the clone finds every stage
+current and runs only these, after the ``tbu_top-unorm`` row is committed.

@@ -33,16 +33,16 @@ tbu_slice-base,wire_length_um,149084
 tbu_top,bench_quad_writes_per_cycle,4
 tbu_top,bench_resolve_cycles,256
 tbu_top,bench_subpass_latency_cycles,6
-tbu_top,cell_area_um2,5663
+tbu_top,cell_area_um2,5803.66
 tbu_top,core_area_um2,146896
 tbu_top,die_area_um2,149212
-tbu_top,excepted_endpoints,5600
+tbu_top,excepted_endpoints,5652
 tbu_top,exceptions,8
-tbu_top,hold_slack_ns,-0.027795
+tbu_top,hold_slack_ns,0.005096
 tbu_top,max_delays_ns,12.727
 tbu_top,period_ns,0.909
-tbu_top,power_mw,251.873
-tbu_top,setup_slack_ns,-0.073159
-tbu_top,synth_cells,32900
-tbu_top,timed_endpoints,32656
-tbu_top,wire_length_um,687011
+tbu_top,power_mw,27.324
+tbu_top,setup_slack_ns,0.009531
+tbu_top,synth_cells,31116
+tbu_top,timed_endpoints,35087
+tbu_top,wire_length_um,718581
