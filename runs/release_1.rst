@@ -149,8 +149,11 @@ minutes beside the clone's routing:
 
 The levels check failed because the working build's slice sign-off folder
 had been emptied: a slice sign-off started there by mistake was stopped
-part way. The slice's sign-off was run again on the working build. Every
-other check passed with the figures of T26H:
+part way. The slice's sign-off was run again on the working build
+(``SIGNOFF PASS tbu_slice: 30 passed``, compared with the S13 rows), and
+``signoff run signoff/tbu_top.toml --only levels`` then passed (1 of 1
+items). Every other check of the record run passed with the figures of
+T26H:
 
 ==========================  ===========  ===========  ===========
 check                       SS           TT           FF
