@@ -284,13 +284,20 @@ list, with these figures:
 ==================  ===============================================  ============
 item                figure                                           run
 ==================  ===============================================  ============
-release record      no release run has completed since the ECO       C5 under way
-                    stages were added
+release run         rebuilt to GDS from an empty build folder; the   C5
+                    slice's release sign-off passes; the other
+                    three release sign-offs, checks and views not
+                    yet run
+unorm top record    no row in the sign-off record for the top with   T26HU
+                    the changed slice
+top power and IR    1.83% VDD in one sign-off run, 0.70% (27.3 mW)   T26H
+                    in another on the same layout; cause open
 ==================  ===============================================  ============
 
-The top's sign-off passes every check but the release record, with the
-frozen slice (T26H) and with the changed slice (T26HU, where the levels
-check also follows the slice's record). Flat timing passes at SS and FF
-with both builds. The top's views come from
-the database after its timing ECO.
-
+The top's sign-off passes every check with the frozen slice (T26H: its
+record run passed every check but levels, which failed on a missing slice
+report and passed once the slice's sign-off was run again), and every check
+but the record with the changed slice (T26HU). Flat timing passes at SS and
+FF with both builds. The top's views come from the database after its
+timing ECO. Until the power figure repeats, take the top's IR drop as
+between 0.7% and 1.9% per rail.
