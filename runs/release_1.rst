@@ -178,9 +178,10 @@ difference has not been found. The release run's record check compares
 then, the top's IR figures from sign-off are not a settled result.
 
 ``tbu_top-unorm`` (T26HU), ``signoff run signoff/tbu_top_eco.toml -j 6
---record``, was started at 01:23, after the clone's ECO routing. It had not
-finished when this record was written, so ``runs/signoff.csv`` still has
-no ``tbu_top-unorm`` row.
+--record``, was started at 01:23, after the clone's ECO routing. It was
+stopped at 02:20 to end the working day, with 26 checks passed and none
+failed and 84 of the 313 DRC windows done, so ``runs/signoff.csv`` still
+has no ``tbu_top-unorm`` row.
 
 7.2  The clean clone
 --------------------

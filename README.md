@@ -33,8 +33,8 @@ clocks, electrical, IR drop, routing, DRC and LVS. With the changed slice
 which follows the slice's record (setup +4.3 ps SS). Flat timing passes at
 SS and FF for both builds. The record rows of `runs/signoff.csv` for
 both slices and the frozen top now come from `--record` runs on the
-working build. The unorm top's row is still missing, because its run had
-not finished when this was written. A release run from an empty build folder (C5, record
+working build. The unorm top's row is still missing: its run was stopped
+at the end of the working day. A release run from an empty build folder (C5, record
 release_1) has rebuilt the slice, the top and the top's timing ECO. The
 top's DEF and netlist are byte for byte those of T26H. The slice's sign-off
 with `--release` gives `SIGNOFF PASS`. The other three sign-offs with
