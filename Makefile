@@ -19,7 +19,7 @@ SIGNOFF_RECORD  =
 SLICE_FINAL = build/tbu_slice/results/asap7/tbu_slice/base/6_final
 TOP_FINAL   = $(TOP_SIGNOFF_RESULTS)/6_final
 
-.PHONY: all ci lock bench early floorplan-check top-floorplan-check pictures model views signoff clean
+.PHONY: all ci eco-design-bench lock bench early floorplan-check top-floorplan-check pictures model views signoff clean
 
 all: views
 
@@ -102,9 +102,14 @@ pictures: $(SLICE_FINAL).gds $(TOP_FINAL).gds
 	LAYOUT_TSV=build/tbu_top/routed.tsv LAYOUT_PNG=runs/tbu_top_routed.png LAYOUT_WIDTH=1400 klayout -zz -r flow/layout_picture.py
 
 # CI does not route the slice, so the top is built on the views of the
-# placed slice.
+# placed slice. The rounding build is checked too: its patches must apply,
+# the unit bench of tbu_unorm must pass on every FP16 input, and the top's
+# bench must pass on the sources that the rounding build's design names.
 ci:
-	$(MAKE) --no-print-directory SLICE_VIEWS_FROM=placed lock bench early floorplan-check
+	$(MAKE) --no-print-directory SLICE_VIEWS_FROM=placed lock bench eco-src eco-unit eco-design-bench early floorplan-check
+
+eco-design-bench: $(UNORM_ECO_RTL)
+	signoff run signoff/tbu_top_eco.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/tbu_top-unorm.bench
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -120,7 +125,8 @@ views: slice-handoff slice-unorm-handoff top-handoff top-unorm-handoff
 # checks, for the frozen build and for the build with the rounding ECO, and
 # last the hand-off views of both. Steps that do not depend on each other
 # run side by side, and their logs go to build/:
-#   1. the slice and its views;
+#   1. the slice and its views, beside the rounding ECO's benches and
+#      mutants (eco-bench, 2 threads);
 #   2. the slice's sign-off and the late change's slice ECO (whose views the
 #      top's timing ECO reads) beside the top's build to routed GDS;
 #   3. the ECO slice's sign-off beside the top's timing ECO;
@@ -137,8 +143,10 @@ SIGNOFF_PAIR_THREADS  = 7
 
 signoff:
 	failed=""; \
-	$(MAKE) --no-print-directory slice-final slice-abstract || failed="$$failed slice-final"; \
 	mkdir -p build; \
+	$(MAKE) --no-print-directory eco-bench > build/eco_bench.log 2>&1 & \
+	eco_run=$$!; \
+	$(MAKE) --no-print-directory slice-final slice-abstract || failed="$$failed slice-final"; \
 	signoff run signoff/tbu_slice.toml -j $(SIGNOFF_SLICE_THREADS) $(SIGNOFF_RECORD) > build/signoff_tbu_slice.log 2>&1 & \
 	slice_run=$$!; \
 	$(MAKE) --no-print-directory slice-unorm-abstract > build/slice_unorm_eco.log 2>&1 & \
@@ -174,6 +182,8 @@ signoff:
 	wait $$checks_run || failed="$$failed checks"; \
 	grep -E '^[a-z_]+( [A-Za-z]+)?: (PASS|FAIL)' build/checks_final.log || true; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	wait $$eco_run || failed="$$failed eco-bench"; \
+	tail -3 build/eco_bench.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
