@@ -290,8 +290,9 @@ release run         rebuilt to GDS from an empty build folder; the   C5
                     yet run
 unorm top record    no row in the sign-off record for the top with   T26HU
                     the changed slice
-top power and IR    1.83% VDD in one sign-off run, 0.70% (27.3 mW)   T26H
-                    in another on the same layout; cause open
+top record          the rows were written by a run that counted the  T26H
+                    slices at 0 mW, since the slice's own sign-off
+                    run was missing
 ==================  ===============================================  ============
 
 The top's sign-off passes every check with the frozen slice (T26H: its
@@ -299,5 +300,5 @@ record run passed every check but levels, which failed on a missing slice
 report and passed once the slice's sign-off was run again), and every check
 but the record with the changed slice (T26HU). Flat timing passes at SS and
 FF with both builds. The top's views come from the database after its
-timing ECO. Until the power figure repeats, take the top's IR drop as
-between 0.7% and 1.9% per rail.
+timing ECO. The top's IR drop is 1.83% on VDD and 1.88% on VSS (T26H's
+sign-off, with the slices' power).

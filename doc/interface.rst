@@ -95,8 +95,11 @@ read data       ``s_axi_rvalid`` (out, 1), ``s_axi_rready`` (in, 1), ``s_axi_rda
 ============================
 
 A transfer takes place at a rising edge of the port's clock at which valid and
-ready are both high. The unit takes what is on the pins at that edge and
-places no rule on a source that changes or withdraws a request before it. Once
+ready are both high. On the core, tile and resolve ports the unit takes what
+is on the pins at that edge and places no rule on a source that changes or
+withdraws a request before it. On the AXI4-Lite ports the master keeps each
+valid high, with its payload unchanged, until the transfer, as AXI4-Lite
+requires. Once
 the unit raises ``resolve_valid``, ``s_axi_bvalid`` or ``s_axi_rvalid``, it
 holds the valid and its payload until the transfer, except when the domain is
 reset.
@@ -165,8 +168,10 @@ write accepted after it. Channels that the format does not store read G = B =
 An uncontended request gets its response 6 cycles after the transfer cycle: a
 transfer in cycle a gives ``subpassI_rsp_valid`` in cycle a+6. A request is
 uncontended when no earlier beat of its port is waiting, no write to its quad
-is in flight and its slice received no read in the cycle before. The limit for
-an uncontended request is 8 cycles. A contended request waits for the writes
+is in flight and its slice received no read in the cycle before. A beat is
+waiting when it has been accepted and not yet sent to its slice in the cycle
+after the request's transfer. The limit for an uncontended request is 8
+cycles. A contended request waits for the writes
 ahead of it to retire and is always answered.
 
 5  Tile control
@@ -183,14 +188,20 @@ signal                rule
                       being closed and the core is out of reset. It rises within 8 ``clk``
                       cycles after these hold and stays high until the transfer or a reset.
 ``tile_start``        The free buffer (buffer 0 when both are free) enters render and captures
-                      the values that FORMAT and RESOLVE held in the transfer cycle. The ports
-                      open within 8 cycles.
+                      the values that FORMAT and RESOLVE held in the transfer cycle. A buffer
+                      whose 256th resolve beat was transferred in the cycle before the
+                      ``tile_start`` transfer is not yet free. Within 8 cycles, a port with
+                      nothing queued raises both readies.
 ``tile_done_ready``   With a buffer in render, low until every port has stopped accepting. With
                       ``tile_done_valid`` first high in cycle t it rises in cycle t+7, so the
-                      transfer takes place at the eighth edge. With no buffer in render and no
-                      ``tile_done`` being closed, high.
-``tile_done``         With a buffer in render, the buffer enters drain. With none, the transfer
-                      is ignored and DONE_IGNORED increments.
+                      transfer takes place at the eighth edge. If ``tile_done_valid`` is
+                      already high when a ``tile_start`` transfer starts the render, t is the
+                      cycle after that transfer. With no buffer in render and no ``tile_done``
+                      being closed, high.
+``tile_done``         With a buffer in render, the buffer enters drain, and ``tile_done_ready``,
+                      and ``tile_start_ready`` if a buffer is free, are high again in the
+                      sixth cycle after the transfer cycle. With none, the transfer is ignored
+                      and DONE_IGNORED increments.
 ====================  ==========================================================================
 
 Once ``tile_done_valid`` has been high at an edge with a buffer in render,
@@ -260,7 +271,10 @@ The format codes are 0 RGBA8, 1 RGB10A2, 2 R11G11B10F, 3 RG16F and 4 R32F.
 Codes 5 to 7 are reserved and can never be stored. The buffer states in STATUS
 are 0 free, 1 render, 2 drain and 3 resolve, and bit 8 is set while tile
 control is held in reset (section 8). STATUS, TILES and DONE_IGNORED are
-sampled from the core at the edge that ends the read address transfer. A tile
+sampled from the core at the edge that ends the read address transfer. They
+change at the ``clk`` edge after the handshake that causes them, so a read
+whose address transfer ends at that handshake's edge, or at the next one,
+returns the old value. A tile
 uses the FORMAT and RESOLVE values captured at its ``tile_start``.
 
 The slave handles one write and one read at a time, independently:
@@ -320,6 +334,9 @@ A core reset alone, in mid-traffic, has these outcomes at the ports:
 * Both buffers become free and TILES and DONE_IGNORED are cleared. STATUS bit
   8 reads 1 from the first ``clk`` edge after ``rst_n`` falls to the third
   ``clk`` edge after it rises, the edge at which the core logic leaves reset.
+  A read whose address transfer ends at the first edge after the fall still
+  returns 0, and one that ends at the third edge after the rise still returns
+  1.
 * The AXI4-Lite slave keeps working, FORMAT and RESOLVE keep their values and
   can be written, and a value written during the reset is captured by the
   first tile after it.

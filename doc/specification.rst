@@ -468,7 +468,9 @@ Writing the models of section 12.2 settled four more points:
 
 Tile control runs the two tile buffers. Each steps through four states,
 reported in the STATUS register by the code given here with the event that
-enters the state:
+enters the state. Tile control registers the tile handshakes and the
+collector registers the handshake of the 256th beat, so each state is entered
+at the ``clk`` edge after its handshake:
 
 ====  =======  =====================================================================================
 code  state    entered by
@@ -538,8 +540,12 @@ Functional flops use synchronous reset, because the ASAP7 scan flops have no
 asynchronous reset. Every ready and every outgoing valid of a domain is ANDed
 with the synchronizer output, not that of a later station, so no transfer is
 accepted at the first edge of a reset. In the core the synchronizer output
-passes one station for each slice, each port, tile control and the collector,
-so all of them enter and leave reset at the same edge.
+passes one station for each slice, each port, tile control and the collector.
+Each slice registers its reset once more, so the slices enter and leave a core
+reset one ``clk`` edge after the ports, tile control and collector. This is
+harmless, because a port sends nothing to a slice until several cycles after a
+``tile_start``, the slice's own reset holds ``wr_ready`` low, and a retire
+that comes late lands while the tracker is still in reset.
 
 The core pins are spread over the whole die, so ``rst_n`` feeds six
 synchronizers of the same design, and each AND gate takes the copy placed

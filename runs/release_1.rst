@@ -166,16 +166,31 @@ port skew, clk (limit 45.45 ps)  37.3 ps   29.9 ps      25.9 ps
 
 Clock pin slew 54.7 ps (limit 60 ps), 0 pins over the slew limit (worst
 302.2 ps), DRC 0 on 313 windows, LVS pass. The 16 figures were written to
-``runs/signoff.csv``: 31,116 synthesized cells, 718,581 um of wire,
-27.324 mW.
+``runs/signoff.csv``, among them 31,116 synthesized cells and 718,581 um of
+wire.
 
-The run's IR drop is 0.697% on VDD (4.88 mV) and 0.562% on VSS. T26H's
-sign-off run gave 1.83% and 1.88% on the same layout and feed points. This
-run's power check reports 27.32 mW over a workload of 1,245 ns, with the
-slices counted at 0 mW. T19's run reported 251.9 mW. The cause of the
-difference has not been found. The release run's record check compares
-``power_mw`` within 2%, so it will show whether the figure repeats. Until
-then, the top's IR figures from sign-off are not a settled result.
+The power and IR figures of this run leave out the slices. The sign-off
+command takes a hardened block's power from that block's own sign-off run,
+and the slice's run was missing when this run started, which is also why
+its levels check failed. The run therefore counted the eight slices, and
+their SRAMs, at 0 mW. Its power (27.324 mW) is the top's cells alone, and
+its IR drop (0.697% VDD, 0.562% VSS) is the drop with no slice current, so
+neither is a result of the design. The figures agree with that:
+
+==========================================  ============
+figure                                      value
+==========================================  ============
+``tbu_slice`` power, its own sign-off       28.48 mW
+eight slices                                227.9 mW
+eight slices plus this run's 27.3 mW        255.2 mW
+``tbu_top`` power in T19's sign-off         251.9 mW
+==========================================  ============
+
+T26H's sign-off, run with the slice's report present, gave 1.83% on VDD
+and 1.88% on VSS on the same layout and feed points. Because the rows of
+``tbu_top`` hold the power without the slices, a correct run fails the
+record comparison of ``power_mw``. The rows are listed open and are
+written again by a run whose levels check passes (section 8).
 
 ``tbu_top-unorm`` (T26HU), ``signoff run signoff/tbu_top_eco.toml -j 6
 --record``, was started at 01:23, after the clone's ECO routing. It was

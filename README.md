@@ -32,16 +32,15 @@ clocks, electrical, IR drop, routing, DRC and LVS. With the changed slice
 (T26HU) every check passes as well but the record and the levels check,
 which follows the slice's record (setup +4.3 ps SS). Flat timing passes at
 SS and FF for both builds. The record rows of `runs/signoff.csv` for
-both slices and the frozen top now come from `--record` runs on the
-working build. The unorm top's row is still missing: its run was stopped
-at the end of the working day. A release run from an empty build folder (C5, record
+both slices come from `--record` runs on the working build. The frozen
+top's rows were written by a run whose levels check failed because the
+slice's own sign-off run was missing, so they count the eight slices at
+0 mW, and the unorm top has no row yet. Both are listed open. A release run from an empty build folder (C5, record
 release_1) has rebuilt the slice, the top and the top's timing ECO. The
 top's DEF and netlist are byte for byte those of T26H. The slice's sign-off
 with `--release` gives `SIGNOFF PASS`. The other three sign-offs with
 `--release`, the checks and the views have not run in it yet, so release
-1.0 is not reached. The top's power and IR drop disagree between two
-sign-off runs on the same layout: 1.83% VDD in T26H, 0.70% with 27.3 mW in
-the record run. The cause is open. `signoff/pending` lists every open item
+1.0 is not reached. `signoff/pending` lists every open item
 with its figure.
 
 ![Top, routed, run T26H](runs/tbu_top_routed.png)
@@ -76,7 +75,7 @@ view with a 10% derate, so those figures are estimates.
 | slice clock | SRAM clock pins balanced with their flops | -25.0 to +28.7 ps at SS, skew 19.3 ps, insertion 245.2 ps SS, 146.7 ps FF | S9 |
 | port register skew | top and slice registers within 30 ps at FF, 50 ps at SS (specification, clock tree section) | sign-off's port skew passes (37.3 ps SS against 45.45 ps); own pair check on clock arrivals without derate: worst 46.5 ps at SS, 24.5 ps at FF (47.7 and 25.1 ps with the changed slice), no pair over | T26H, T26HU sign-off, `make flat-timing` |
 | clock pin slew, top | at most 60 ps at TT (sign-off's limit) | 54.7 ps; 62.9 ps on one pin before the ECO moved it to a nearer leaf | T26H, T26 sign-off |
-| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.233% VDD, 0.232% VSS; top 1.83% VDD, 1.88% VSS (13.2 mV, pass); summed 2.066% and 2.114%; with the changed slice top 1.88% and 1.93%, summed 2.115% and 2.164% | S13, T26H sign-off; T26G, T26HU `make design-figures`; the record run of T26H gave 0.70% VDD and 0.56% VSS from 27.3 mW, cause of the difference open (release_1, section 7) |
+| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.233% VDD, 0.232% VSS; top 1.83% VDD, 1.88% VSS (13.2 mV, pass); summed 2.066% and 2.114%; with the changed slice top 1.88% and 1.93%, summed 2.115% and 2.164% | S13, T26H sign-off; T26G, T26HU `make design-figures` |
 | DRC, LVS | clean | slice DRC 0, LVS pass; top DRC and LVS pass in both builds | S13, T26H, T26HU sign-off |
 | coverage | 90% of lines and branches | top 99.84% and 99.65%, slice 99.64% and 99.28% | `make bench` in CI |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, the bypass of `u_south_reset_sync` caught by `+test=reset_core`; slice 30 of 30 and 20 of 20 with its own testbench, which counts SRAM enables and gated clock edges, 27 and 15 by the top's alone (specification, section 12.1) | `make bench` in CI |
