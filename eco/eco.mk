@@ -18,7 +18,8 @@ ECO_VERILATOR = verilator --binary --timing -j $(ECO_THREADS) -Wno-fatal --top-m
 # names come along, so that the sign-off command can run the top's bench
 # from the copy's root.
 ECO_FROZEN    = $(sort $(shell find rtl model tb designs -type f)) \
-                signoff/tbu_top.toml signoff/tbu_top.limits.toml doc/specification.rst \
+                signoff/tbu_top.toml signoff/tbu_top.limits.toml $(wildcard signoff/tbu_top/*.toml) \
+                doc/specification.rst \
                 flow/tbu_top/config.mk constraints/tbu_top.sdc
 
 .PHONY: eco-src eco-unit eco-top-bench eco-mutants eco-bench
