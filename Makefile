@@ -133,11 +133,13 @@ views: slice-handoff slice-unorm-handoff top-handoff top-unorm-handoff
 #   4. the top's sign-off beside the unorm top's build and sign-off;
 #   5. the project's checks of both builds side by side; 6. the views.
 # Runs side by side may write runs/signoff.csv (SIGNOFF_RECORD=--record):
-# the sign-off command locks the file while it writes its rows. A slice's
-# sign-off beside a route (12 threads) gets 3 threads, so that the two fit
-# the machine's 15 cores; the two top sign-offs get 7 each. A failing step
-# does not stop the later ones, and the target fails at the end if any
-# step failed.
+# the sign-off command locks the file while it writes its rows. The top's
+# power and IR drop count each slice at the power of the slice's own
+# sign-off run, so a top run writes record rows only when every step before
+# it passed, the slices' sign-offs included. A slice's sign-off beside a
+# route (12 threads) gets 3 threads, so that the two fit the machine's 15
+# cores; the two top sign-offs get 7 each. A failing step does not stop the
+# later ones, and the target fails at the end if any step failed.
 SIGNOFF_SLICE_THREADS = 3
 SIGNOFF_PAIR_THREADS  = 7
 
@@ -161,10 +163,15 @@ signoff:
 	$(MAKE) --no-print-directory $(TOP_FINAL).gds || failed="$$failed top-eco"; \
 	wait $$slice_base_run || failed="$$failed tbu_slice-base"; \
 	tail -3 build/signoff_tbu_slice-base.log; \
-	signoff run signoff/tbu_top.toml -j $(SIGNOFF_PAIR_THREADS) $(SIGNOFF_RECORD) > build/signoff_tbu_top.log 2>&1 & \
+	top_record="$(SIGNOFF_RECORD)"; \
+	if [ "$$top_record" = --record ] && [ -n "$$failed" ]; then \
+	  top_record=""; \
+	  echo "make signoff: the top sign-offs write no record rows, since a step before them failed:$$failed"; \
+	fi; \
+	signoff run signoff/tbu_top.toml -j $(SIGNOFF_PAIR_THREADS) $$top_record > build/signoff_tbu_top.log 2>&1 & \
 	top_run=$$!; \
 	$(MAKE) --no-print-directory top-unorm || failed="$$failed top-unorm"; \
-	signoff run signoff/tbu_top_eco.toml -j $(SIGNOFF_PAIR_THREADS) $(SIGNOFF_RECORD) --out build/signoff/tbu_top-unorm \
+	signoff run signoff/tbu_top_eco.toml -j $(SIGNOFF_PAIR_THREADS) $$top_record --out build/signoff/tbu_top-unorm \
 	  || failed="$$failed tbu_top-unorm"; \
 	wait $$top_run || failed="$$failed tbu_top"; \
 	tail -3 build/signoff_tbu_top.log; \
