@@ -62,7 +62,7 @@ view with a 10% derate, so those figures are estimates.
 | subpass read latency | at most 8 cycles | 6 cycles | bench `+test=subpass` |
 | resolve of one tile | 256 cycles | 256 cycles | bench `+test=resolve` |
 | unorm stage reserve | at least 250 ps at SS | +311.2 ps routed; +4.6 ps after the rounding ECO | S9, U2 |
-| late change | ECO on the frozen slice, outline, pins, SRAMs and grid unchanged, at least 97% of its instances in place | 99.65% in place, 0 moved, 90 removed, 2,427 added, 9 Vt swaps; ECO sign-off passes every check but the release record; every FP16 input checked at 10, 8 and 2 bits, 11 rounding mutants caught | U2, U3, `make eco-bench` |
+| late change | ECO on the frozen slice, outline, pins, SRAMs and grid unchanged, at least 97% of its instances in place | 99.65% in place, 0 moved, 90 removed, 2,427 added, 9 Vt swaps; ECO sign-off passes every check but the release record; every FP16 input checked at 10, 8 and 2 bits, 11 rounding mutants caught | U2, U3; `make eco-bench` in `make signoff`, the unit bench also in CI |
 | merge loop | one cycle | +382.4 to +438.7 ps at SS, routed, no hold buffer on it | S9 |
 | slice utilization | 52% | 51.95% binding (scan netlist plus SRAMs), 53.5% routed | S8, S9 sign-off |
 | slice outline | aspect ratio at most 1.5 | 107.136 x 105.570 um (11,310 um2), 1.02, frozen | S8 |
@@ -93,15 +93,20 @@ The project needs these tools, which the machine provides:
 * `rumur` (Debian package) for `make model`.
 
 The test command is `.ci/run`, which runs `make ci`: the lock check, the
-testbench with its coverage and mutants at both levels, the slice flow
-through placement, the early sign-off runs of both levels and the slice
-floorplan check. It took 32 to 46 minutes on this machine with routing or sign-off runs beside it (46 minutes on c2ec617).
+testbench with its coverage and mutants at both levels, the rounding ECO's
+patches applied to a copy (`make eco-src`), its `tbu_unorm` unit bench over
+every FP16 input (`make eco-unit`), the top's bench on the rounding build's
+sources (`make eco-design-bench`), the slice flow through placement, the
+early sign-off runs of both levels and the slice floorplan check. It took
+20 minutes on this machine (6662418, from an empty build folder and empty
+HOME, at low priority beside the slice's routing).
 
 | target | what it does |
 |---|---|
 | `make slice-final` | slice synthesis to GDS into `build/tbu_slice/` (stages `slice-place`, `slice-cts`, `slice-grt`, `slice-route`) |
 | `make slice-abstract` | the slice's LEF, Liberty per corner, netlist and insertion delays for the top |
-| `make eco-bench` | the late change's patches applied to a copy, its unit bench over every FP16 input, the top's bench and the rounding mutants |
+| `make eco-bench` | the late change's patches applied to a copy, its unit bench over every FP16 input, the top's bench and the rounding mutants (run by `make signoff`) |
+| `make eco-design-bench` | `signoff run signoff/tbu_top_eco.toml --only lock,design,bench`, the top's bench on the sources of the rounding build (run by `make ci`) |
 | `make slice-unorm-eco` | the late change as an ECO on the frozen routed slice into `build/tbu_slice_eco/` |
 | `make top-unorm` | the changed slice's views (`build/tbu_slice_eco/abstract/`) and the routed top with the changed slice's GDS, under `build/tbu_top/results/asap7/tbu_top/unorm/` |
 | `make unmoved-share` | the share of the frozen slice's instances left in place by the ECO |
