@@ -151,7 +151,7 @@ signoff:
 	$(MAKE) --no-print-directory slice-final slice-abstract || failed="$$failed slice-final"; \
 	signoff run signoff/tbu_slice.toml -j $(SIGNOFF_SLICE_THREADS) $(SIGNOFF_RECORD) > build/signoff_tbu_slice.log 2>&1 & \
 	slice_run=$$!; \
-	$(MAKE) --no-print-directory slice-unorm-abstract > build/slice_unorm_eco.log 2>&1 & \
+	$(MAKE) --no-print-directory slice-unorm-eco slice-unorm-abstract > build/slice_unorm_eco.log 2>&1 & \
 	unorm_run=$$!; \
 	$(MAKE) --no-print-directory top-final || failed="$$failed top"; \
 	wait $$unorm_run || failed="$$failed slice-unorm-eco"; \
