@@ -41,8 +41,24 @@ tbu_top,exceptions,8
 tbu_top,hold_slack_ns,0.005096
 tbu_top,max_delays_ns,12.727
 tbu_top,period_ns,0.909
-tbu_top,power_mw,27.324
+tbu_top,power_mw,255.182
 tbu_top,setup_slack_ns,0.009531
 tbu_top,synth_cells,31116
 tbu_top,timed_endpoints,35087
 tbu_top,wire_length_um,718581
+tbu_top-unorm,bench_quad_writes_per_cycle,4
+tbu_top-unorm,bench_resolve_cycles,256
+tbu_top-unorm,bench_subpass_latency_cycles,6
+tbu_top-unorm,cell_area_um2,5803.66
+tbu_top-unorm,core_area_um2,146896
+tbu_top-unorm,die_area_um2,149212
+tbu_top-unorm,excepted_endpoints,5652
+tbu_top-unorm,exceptions,8
+tbu_top-unorm,hold_slack_ns,0.005096
+tbu_top-unorm,max_delays_ns,12.727
+tbu_top-unorm,period_ns,0.909
+tbu_top-unorm,power_mw,261.242
+tbu_top-unorm,setup_slack_ns,0.004322
+tbu_top-unorm,synth_cells,31116
+tbu_top-unorm,timed_endpoints,35087
+tbu_top-unorm,wire_length_um,718581
