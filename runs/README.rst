@@ -30,7 +30,9 @@ slice (record top_route_9). T26G is T26F's routing run again with the
 database written before the extraction, and T26GU the same top with the
 rounding ECO slice, of which only the slack was signed off. T26H is the
 ECO stage again on T26 with a setup margin of 12 ps, and T26HU the same top
-with the rounding ECO slice (record top_route_10).
+with the rounding ECO slice (record top_route_10). Run C6 is ``make
+signoff`` from an empty build folder on a new machine, whose slice, top and
+rounding top rebuilt S13, T26H and T26HU with the same figures.
 
 =====  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 run    level  stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC   die (um2)  record
@@ -87,5 +89,8 @@ T26G   top    ECO, sign-off       +4.9      0.00      +5.1       n/a       pass 
 T26GU  top    unorm, slack only   -1.7      -0.004    +5.1       n/a       n/a   149,212    top_route_9
 T26H   top    ECO, sign-off       +9.5      0.00      +5.1       n/a       pass  149,212    top_route_10
 T26HU  top    unorm, sign-off     +4.3      0.00      +5.1       n/a       pass  149,212    top_route_10
+C6     slice  GDS, sign-off       +6.1      0.00      +6.1       0         0     11,310     release_1
+C6     top    ECO, sign-off       +9.5      0.00      +5.1       n/a       pass  149,212    release_1
+C6U    top    unorm, sign-off     +4.3      0.00      +5.1       n/a       pass  149,212    release_1
 =====  =====  ==================  ========  ========  =========  ========  ====  =========  =============
 

@@ -155,14 +155,14 @@ part way. The slice's sign-off was run again on the working build
 items). Every other check of the record run passed with the figures of
 T26H:
 
-==========================  ===========  ===========  ===========
-check                       SS           TT           FF
-==========================  ===========  ===========  ===========
-func setup                  +9.5 ps      +104.5 ps    +153.7 ps
-func hold                   +21.2 ps     +12.5 ps     +5.1 ps
-shift setup                 +7.09 ns     +7.21 ns     +7.26 ns
-port skew, clk (limit 45.45 ps)  37.3 ps   29.9 ps      25.9 ps
-==========================  ===========  ===========  ===========
+===============================  ===========  ===========  ===========
+check                            SS           TT           FF
+===============================  ===========  ===========  ===========
+func setup                       +9.5 ps      +104.5 ps    +153.7 ps
+func hold                        +21.2 ps     +12.5 ps     +5.1 ps
+shift setup                      +7.09 ns     +7.21 ns     +7.26 ns
+port skew, clk (limit 45.45 ps)  37.3 ps      29.9 ps      25.9 ps
+===============================  ===========  ===========  ===========
 
 Clock pin slew 54.7 ps (limit 60 ps), 0 pins over the slew limit (worst
 302.2 ps), DRC 0 on 313 windows, LVS pass. The 16 figures were written to
@@ -227,3 +227,101 @@ Not run yet in the clone:
 
 ``make signoff SIGNOFF_RECORD=--release`` in the clone finds every stage
 current and runs only these, after the ``tbu_top-unorm`` row is committed.
+
+The machine was replaced before these ran, and the clone went with it.
+
+8  Run C6: the record from an empty build folder
+================================================
+
+Run C6 is ``make signoff SIGNOFF_RECORD=--record`` on the working build at
+commit ``6f0e1b3``, started at 10:15 on a new machine with an empty build
+folder. Its stage inputs are those of T26H. The steps ended at these times:
+
+==========================================  ======  =========================
+step                                        ended   threads
+==========================================  ======  =========================
+slice, synthesis to GDS and its views       10:53   8
+slice sign-off                              11:25   3, beside the top
+rounding ECO of the slice                   11:26   3, beside the top
+top, synthesis to routed GDS                12:21   8, route 12
+top timing ECO                              13:05   12
+both top sign-offs, side by side            13:46   7 each
+project checks of both builds               13:57   side by side
+views                                       14:04   4
+==========================================  ======  =========================
+
+The top's global route left the same 1,168 of wire overflow as T26, and
+every figure of both top sign-offs but the power equals T26H's and
+T26HU's.
+
+Two steps failed on faults of the build, not of the design:
+
+- The rounding slice's sign-off stopped at size, equiv and gatesim with
+  ``files.synth: there is no file
+  build/tbu_slice_eco/results/asap7/tbu_slice/base/1_2_yosys.v``. The whole
+  sign-off built the rounding slice's views but not its netlist, which the
+  working build had always held from an earlier ``make slice-unorm-eco``.
+  ``make signoff`` now builds both (commit ``d845ccc``). The netlist was
+  made with that target and the sign-off run again with ``-j 10
+  --record``, before the top sign-offs started::
+
+      SIGNOFF PASS tbu_slice-base: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+  The failed run had written its rows without ``synth_cells``. The file was
+  restored from the commit before the second run, whose rows equal the
+  committed ones.
+- ``make eco-bench``, which now runs beside the slice's build, stopped with
+  ``signoff/tbu_top/common.toml: No such file or directory``, since its
+  patched copy lacked the files that the top's configuration includes. The
+  copy now takes ``signoff/tbu_top/*.toml`` (commit ``6662418``), and the
+  target passed when run again: unit bench, the top's bench, and 12 of 12
+  rounding cases caught.
+
+The slice's sign-off passed, and its rows did not change::
+
+    SIGNOFF PASS tbu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Both top sign-offs passed every check but record, and record failed only
+on the pending rows that listed the missing rows themselves:
+
+.. code-block:: text
+
+   fail pending/*: nothing fails under the pending row tbu_top:record: remove the row
+   SIGNOFF FAIL tbu_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+   fail pending/*: nothing fails under the pending row tbu_top-unorm:record: remove the row
+   SIGNOFF FAIL tbu_top-unorm (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+Each levels check passed on the slice's report of this run, and the power
+check counted each slice with the power of its own run:
+
+=====================  ==================  ==================
+figure                 tbu_top             tbu_top-unorm
+=====================  ==================  ==================
+levels                 ``tbu_slice`` PASS  ``tbu_slice-base``
+                                           PASS
+slice power            28.48 mW each       29.24 mW each
+power, workload, TT    255.2 mW            261.2 mW
+IR drop, VDD           1.833% (12.8 mV)    1.882% (13.2 mV)
+IR drop, VSS           1.881% (13.2 mV)    1.931% (13.5 mV)
+func setup, SS         +9.5 ps             +4.3 ps
+hold, FF               +5.1 ps             +5.1 ps
+port skew, clk, SS     37.3 ps             37.3 ps
+DRC, LVS               pass                pass
+=====================  ==================  ==================
+
+The 255.182 mW equals, to within 0.01%, eight times the slice's 28.482 mW
+plus the 27.324 mW that the earlier record run gave for the top's cells
+alone. The
+rows of ``tbu_top`` were written again and those of ``tbu_top-unorm``
+written for the first time, and the two pending rows were removed (commit
+``f0cd981``). Only ``power_mw`` of ``tbu_top`` changed, from 27.324 to
+255.182.
+
+The project's checks passed on both builds: flat timing at SS (setup
++7.9 ps, hold +21.2 ps; +7.6 and +21.2 ps with the rounding slice) and FF
+(setup +153.7 ps, hold +5.1 ps), port register skew (46.5 ps at SS against
+50, 24.5 ps at FF against 30), scan shift through 20 chains, the
+four-state reset for each reset alone and both, and the design figures
+(IR by level summed 2.066% VDD and 2.114% VSS, with the rounding slice
+2.115% and 2.164%; SLVT 0.3% of the whole design). The views of all four
+sets were written.
