@@ -275,30 +275,29 @@ and 0.232% in the slice, 2.06% and 2.11% summed.
 * Tiles leave on the resolve stream in the order of their ``tile_start``
   handshakes, 256 beats each, the last marked by ``resolve_last``.
 
-10  Open items
-==============
+10  Sign-off status
+===================
 
-The design is not signed off. The open items stand in the project's pending
-list, with these figures:
+Every level gives ``SIGNOFF PASS`` with the release bars on the build of
+run C6, made from an empty build folder, and the project's own checks pass
+on both builds. The results are summed up in this table:
 
-==================  ===============================================  ============
-item                figure                                           run
-==================  ===============================================  ============
-release run         rebuilt to GDS from an empty build folder; the   C5
-                    slice's release sign-off passes; the other
-                    three release sign-offs, checks and views not
-                    yet run
-unorm top record    no row in the sign-off record for the top with   T26HU
-                    the changed slice
-top record          the rows were written by a run that counted the  T26H
-                    slices at 0 mW, since the slice's own sign-off
-                    run was missing
-==================  ===============================================  ============
+====================  ====================================  ====
+level                 verdict                               run
+====================  ====================================  ====
+``tbu_slice``         ``SIGNOFF PASS``, 30 checks passed    C6
+``tbu_slice-base``    ``SIGNOFF PASS``, 30 checks passed    C6
+``tbu_top``           ``SIGNOFF PASS``, 30 checks passed    C6
+``tbu_top-unorm``     ``SIGNOFF PASS``, 31 checks passed    C6
+====================  ====================================  ====
 
-The top's sign-off passes every check with the frozen slice (T26H: its
-record run passed every check but levels, which failed on a missing slice
-report and passed once the slice's sign-off was run again), and every check
-but the record with the changed slice (T26HU). Flat timing passes at SS and
-FF with both builds. The top's views come from the database after its
-timing ECO. The top's IR drop is 1.83% on VDD and 1.88% on VSS (T26H's
-sign-off, with the slices' power).
+One item is still open. A single ``make signoff SIGNOFF_RECORD=--release``
+from a clean checkout of the current commit has not been run. In C6 the
+rounding slice's sign-off and the rounding benches stopped on two faults of
+the build scripts, and after their fixes those steps and the four release
+sign-offs were run on the same build by hand.
+
+Flat timing passes at SS and FF with both builds. The top's views come from
+the database after its timing ECO. The top's IR drop is 1.833% on VDD and
+1.881% on VSS with the frozen slice, and 1.882% and 1.931% with the changed
+slice, each counting the slices at the power of their own sign-off runs.

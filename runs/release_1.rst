@@ -325,3 +325,24 @@ four-state reset for each reset alone and both, and the design figures
 (IR by level summed 2.066% VDD and 2.114% VSS, with the rounding slice
 2.115% and 2.164%; SLVT 0.3% of the whole design). The views of all four
 sets were written.
+
+8.1  Release sign-offs on the C6 build
+--------------------------------------
+
+With the rows committed and nothing pending, the four sign-offs were run
+again on the same build with the release bars, the slices side by side
+(7 threads each, 14:05 to 14:19) and then the two tops (7 threads each,
+14:19 to 15:04). Each compared its figures with the committed rows:
+
+.. code-block:: text
+
+   SIGNOFF PASS tbu_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS tbu_slice-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tbu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS tbu_top-unorm: 31 passed; not applicable: antenna, rebuilt, faults
+
+A single ``make signoff SIGNOFF_RECORD=--release`` from a clean checkout
+of the current commit has not been run. C6 differs from one in the two
+steps above that were run again by hand after the fixes of the build
+scripts.

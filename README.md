@@ -10,38 +10,32 @@ each) in one row under the top level `tbu_top`.
 
 ![Routed slice](runs/tbu_slice_routed.png)
 
-The design is **not signed off**. The RTL is frozen, with the slice outline
-at 107.136 x 105.570 um (11,310 um2), apart from the top's resolve path and
-the core port's skid entry, changed after freeze with the report lines in
-the specification's change table. The slice is routed to GDS, repaired by a
-scripted timing ECO, and its whole sign-off run gives `SIGNOFF PASS` (runs
-S10 to S13, S13 rebuilt from an empty build folder on a new machine with the
-same figures). The late change (FP16 to unorm rounding to nearest even) is a
-scripted ECO on the frozen routed slice that keeps 99.65% of its cells in
-place (runs U2 to U4), and its own sign-off passes every check but the
-record that a release run writes.
+Every level gives `SIGNOFF PASS` with the release bars (`--release`) on
+the build of run C6, which `make signoff SIGNOFF_RECORD=--record` made
+from an empty build folder on a new machine, and the project's own checks
+pass on both builds (record release_1, section 8). A single
+`make signoff SIGNOFF_RECORD=--release` from a clean checkout of the
+current commit has not been run: in C6 two build faults stopped the
+rounding slice's sign-off and the rounding benches part way, and after
+their fixes those steps and the four release sign-offs were run on the C6
+build by hand. The RTL is frozen, with the slice outline at 107.136 x
+105.570 um (11,310 um2), apart from the top's resolve path and the core
+port's skid entry, changed after freeze with the report lines in the
+specification's change table. The slice is routed to GDS and repaired by a
+scripted timing ECO (runs S10 to S13, C6). The late change (FP16 to unorm
+rounding to nearest even) is a scripted ECO on the frozen routed slice that
+keeps 99.65% of its cells in place (runs U2 to U4).
 
 The top is routed as run T26 and then taken through its scripted timing ECO
 (records top_route_8 to top_route_10). The ECO repairs with the views of
 both the frozen and the changed slice, so that one routed top serves both
 builds, aims setup 12 ps past the limit to cover the reroute of the changed
 nets, and moves a clock pin that was over the slew limit to a nearer leaf.
-Its result, run T26H, gives `SIGNOFF OPEN` with every check passed but the
-record that only a release run writes: setup +9.5 ps SS, hold +5.1 ps FF,
-clocks, electrical, IR drop, routing, DRC and LVS. With the changed slice
-(T26HU) every check passes as well but the record and the levels check,
-which follows the slice's record (setup +4.3 ps SS). Flat timing passes at
-SS and FF for both builds. The record rows of `runs/signoff.csv` for
-both slices come from `--record` runs on the working build. The frozen
-top's rows were written by a run whose levels check failed because the
-slice's own sign-off run was missing, so they count the eight slices at
-0 mW, and the unorm top has no row yet. Both are listed open. A release run from an empty build folder (C5, record
-release_1) has rebuilt the slice, the top and the top's timing ECO. The
-top's DEF and netlist are byte for byte those of T26H. The slice's sign-off
-with `--release` gives `SIGNOFF PASS`. The other three sign-offs with
-`--release`, the checks and the views have not run in it yet, so release
-1.0 is not reached. `signoff/pending` lists every open item
-with its figure.
+Its result is run T26H, and T26HU with the changed slice, both rebuilt in
+C6 with the same figures. The top's sign-off counts each slice with the
+power of the slice's own run (255.2 mW in all). Flat timing passes at SS
+and FF for both builds. `runs/signoff.csv` holds the rows of all four
+sign-offs from C6's `--record` runs, and no item is listed open.
 
 ![Top, routed, run T26H](runs/tbu_top_routed.png)
 
@@ -54,15 +48,15 @@ view with a 10% derate, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 909 ps, setup and hold at SS and FF, both modes | func setup +6.1 ps SS, +89.8 ps TT, +134.0 ps FF; hold +24.5 ps SS, +6.1 ps FF; shift setup +9.10 ns SS | S10 sign-off (`SIGNOFF PASS`) |
-| core clock, top | 909 ps at each level and flat | routed sign-off after the ECO: func setup +9.5 ps SS, +104.5 ps TT, +153.7 ps FF; hold +21.2 ps SS, +12.5 ps TT, +5.1 ps FF; shift setup +7.09 ns SS; with the changed slice setup +4.3 ps SS, hold the same | T26H, T26HU sign-off |
+| core clock, slice | 909 ps, setup and hold at SS and FF, both modes | func setup +6.1 ps SS, +89.8 ps TT, +134.0 ps FF; hold +24.5 ps SS, +6.1 ps FF; shift setup +9.10 ns SS | S10 sign-off; C6 `--release` (`SIGNOFF PASS`) |
+| core clock, top | 909 ps at each level and flat | routed sign-off after the ECO: func setup +9.5 ps SS, +104.5 ps TT, +153.7 ps FF; hold +21.2 ps SS, +12.5 ps TT, +5.1 ps FF; shift setup +7.09 ns SS; with the changed slice setup +4.3 ps SS, hold the same | T26H, T26HU sign-off; C6 `--release` (`SIGNOFF PASS` both) |
 | slew, load, fanout | within the cell limits (slew 320 ps) | slice pass; top 0 pins over (worst 302.2 ps at SS); load pass | S13, T26H sign-off |
 | flat timing | 909 ps across both levels | frozen build: SS setup +7.9 ps, hold +21.2 ps; FF setup +153.7 ps, hold +5.1 ps; with the changed slice: SS setup +7.6 ps, hold +21.2 ps; FF setup +153.7 ps, hold +5.1 ps | T26H with S13, T26HU with U4, `make flat-timing` |
 | write throughput | 4 quad-attachment writes a cycle | 4.000 (both workload shapes) | bench `+test=workload`, `+test=workload_lighting` |
 | subpass read latency | at most 8 cycles | 6 cycles | bench `+test=subpass` |
 | resolve of one tile | 256 cycles | 256 cycles | bench `+test=resolve` |
 | unorm stage reserve | at least 250 ps at SS | +311.2 ps routed; +4.6 ps after the rounding ECO | S9, U2 |
-| late change | ECO on the frozen slice, outline, pins, SRAMs and grid unchanged, at least 97% of its instances in place | 99.65% in place, 0 moved, 90 removed, 2,427 added, 9 Vt swaps; ECO sign-off passes every check but the release record; every FP16 input checked at 10, 8 and 2 bits, 11 rounding mutants caught | U2, U3; `make eco-bench` in `make signoff`, the unit bench also in CI |
+| late change | ECO on the frozen slice, outline, pins, SRAMs and grid unchanged, at least 97% of its instances in place | 99.65% in place, 0 moved, 90 removed, 2,427 added, 9 Vt swaps; ECO sign-off `SIGNOFF PASS` with `--release` (C6); every FP16 input checked at 10, 8 and 2 bits, 11 rounding mutants caught | U2, U3; `make eco-bench` in `make signoff`, the unit bench also in CI |
 | merge loop | one cycle | +382.4 to +438.7 ps at SS, routed, no hold buffer on it | S9 |
 | slice utilization | 52% | 51.95% binding (scan netlist plus SRAMs), 53.5% routed | S8, S9 sign-off |
 | slice outline | aspect ratio at most 1.5 | 107.136 x 105.570 um (11,310 um2), 1.02, frozen | S8 |
@@ -75,7 +69,7 @@ view with a 10% derate, so those figures are estimates.
 | slice clock | SRAM clock pins balanced with their flops | -25.0 to +28.7 ps at SS, skew 19.3 ps, insertion 245.2 ps SS, 146.7 ps FF | S9 |
 | port register skew | top and slice registers within 30 ps at FF, 50 ps at SS (specification, clock tree section) | sign-off's port skew passes (37.3 ps SS against 45.45 ps); own pair check on clock arrivals without derate: worst 46.5 ps at SS, 24.5 ps at FF (47.7 and 25.1 ps with the changed slice), no pair over | T26H, T26HU sign-off, `make flat-timing` |
 | clock pin slew, top | at most 60 ps at TT (sign-off's limit) | 54.7 ps; 62.9 ps on one pin before the ECO moved it to a nearer leaf | T26H, T26 sign-off |
-| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.233% VDD, 0.232% VSS; top 1.83% VDD, 1.88% VSS (13.2 mV, pass); summed 2.066% and 2.114%; with the changed slice top 1.88% and 1.93%, summed 2.115% and 2.164% | S13, T26H sign-off; T26G, T26HU `make design-figures` |
+| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.233% VDD, 0.232% VSS; top 1.833% VDD (12.8 mV), 1.881% VSS (13.2 mV), with 255.2 mW of which 227.9 mW in the slices; summed 2.066% and 2.114%; with the changed slice top 1.882% and 1.931% (261.2 mW), summed 2.115% and 2.164% | S13 sign-off; C6 sign-offs of T26H and T26HU (`--record` and `--release`, the same figures); C6 `make design-figures` |
 | DRC, LVS | clean | slice DRC 0, LVS pass; top DRC and LVS pass in both builds | S13, T26H, T26HU sign-off |
 | coverage | 90% of lines and branches | top 99.84% and 99.65%, slice 99.64% and 99.28% | `make bench` in CI |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, the bypass of `u_south_reset_sync` caught by `+test=reset_core`; slice 30 of 30 and 20 of 20 with its own testbench, which counts SRAM enables and gated clock edges, 27 and 15 by the top's alone (specification, section 12.1) | `make bench` in CI |
@@ -133,7 +127,7 @@ be a link to a cache folder; everything in it is rebuilt from committed files.
 | `constraints/` | SDC of each level for the `func` and `shift` modes |
 | `flow/` | flow settings and hook scripts of each level, floorplan checks |
 | `checks/` | the project's own checks beside the sign-off command |
-| `signoff/` | sign-off configurations, locked limits, open items |
+| `signoff/` | sign-off configurations and locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, sign-off figures, layout pictures |
 | `tests/cases/` | bad inputs that each own check is seen to fail on |
