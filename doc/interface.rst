@@ -95,14 +95,13 @@ read data       ``s_axi_rvalid`` (out, 1), ``s_axi_rready`` (in, 1), ``s_axi_rda
 ============================
 
 A transfer takes place at a rising edge of the port's clock at which valid and
-ready are both high. On the core, tile and resolve ports the unit takes what
-is on the pins at that edge and places no rule on a source that changes or
+ready are both high. On the core, tile and resolve ports the unit takes what is
+on the pins at that edge and places no rule on a source that changes or
 withdraws a request before it. On the AXI4-Lite ports the master keeps each
 valid high, with its payload unchanged, until the transfer, as AXI4-Lite
-requires. Once
-the unit raises ``resolve_valid``, ``s_axi_bvalid`` or ``s_axi_rvalid``, it
-holds the valid and its payload until the transfer, except when the domain is
-reset.
+requires. Once the unit raises ``resolve_valid``, ``s_axi_bvalid`` or
+``s_axi_rvalid``, it holds the valid and its payload until the transfer, except
+when the domain is reset.
 
 The words of a beat or response and their channels lie on the 256-bit buses as
 follows, for word w (0 to 3) and channel c (0 R, 1 G, 2 B, 3 A):
@@ -170,9 +169,9 @@ transfer in cycle a gives ``subpassI_rsp_valid`` in cycle a+6. A request is
 uncontended when no earlier beat of its port is waiting, no write to its quad
 is in flight and its slice received no read in the cycle before. A beat is
 waiting when it has been accepted and not yet sent to its slice in the cycle
-after the request's transfer. The limit for an uncontended request is 8
-cycles. A contended request waits for the writes
-ahead of it to retire and is always answered.
+after the request's transfer. The limit for an uncontended request is 8 cycles.
+A contended request waits for the writes ahead of it to retire and is always
+answered.
 
 5  Tile control
 ===============
@@ -274,8 +273,8 @@ control is held in reset (section 8). STATUS, TILES and DONE_IGNORED are
 sampled from the core at the edge that ends the read address transfer. They
 change at the ``clk`` edge after the handshake that causes them, so a read
 whose address transfer ends at that handshake's edge, or at the next one,
-returns the old value. A tile
-uses the FORMAT and RESOLVE values captured at its ``tile_start``.
+returns the old value. A tile uses the FORMAT and RESOLVE values captured at
+its ``tile_start``.
 
 The slave handles one write and one read at a time, independently:
 
