@@ -91,9 +91,10 @@ testbench with its coverage and mutants at both levels, the rounding ECO's
 patches applied to a copy (`make eco-src`), its `tbu_unorm` unit bench over
 every FP16 input (`make eco-unit`), the top's bench on the rounding build's
 sources (`make eco-design-bench`), the slice flow through placement, the
-early sign-off runs of both levels and the slice floorplan check. It took
-20 minutes on this machine (6662418, from an empty build folder and empty
-HOME, at low priority beside the slice's routing).
+early sign-off runs of both levels and the slice floorplan check. From an
+empty build folder and empty HOME it took 16 minutes on this machine with
+nothing beside it (481371c), and 20 minutes at low priority beside the
+slice's routing (6662418).
 
 | target | what it does |
 |---|---|
