@@ -314,7 +314,7 @@ plus the 27.324 mW that the earlier record run gave for the top's cells
 alone. The
 rows of ``tbu_top`` were written again and those of ``tbu_top-unorm``
 written for the first time, and the two pending rows were removed (commit
-``f0cd981``). Only ``power_mw`` of ``tbu_top`` changed, from 27.324 to
+``4547ef5``). Only ``power_mw`` of ``tbu_top`` changed, from 27.324 to
 255.182.
 
 The project's checks passed on both builds: flat timing at SS (setup
